@@ -1,0 +1,24 @@
+// Behavioural model of the 256 x 128 SRAM macro for simulation.
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  // Read data is registered at the enabled edge and holds otherwise. A write
+  // replaces the word, and a read of that address in the same cycle returns
+  // the old word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
