@@ -1,0 +1,221 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# LIBRARIES
+proc read_libraries {} {
+  define_corners {*}[dict keys $::lib_corners]
+  dict for {corner suffix} $::lib_corners {
+    foreach flavor $::lib_flavors {
+      dict for {group release} $::lib_groups {
+        read_liberty -corner $corner \
+          [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${suffix}_nldm_${release}.lib*]
+      }
+    }
+    read_liberty -corner $corner $::macro_lib
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# PARASITICS AND CELL CHOICE
+proc apply_design_settings {} {
+  source $::platform_dir/setRC.tcl
+  foreach {layer resistance} $::supply_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+  }
+  set_dont_use $::dont_use_cells
+}
+
+# The routing layers need the tracks of the floorplan.
+proc apply_routing_settings {} {
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+  set_global_routing_layer_adjustment $::min_signal_layer-$::max_signal_layer $::route_layer_adjustment
+}
+
+# DESIGN LOADING
+proc load_netlist {} {
+  read_physical_libraries
+  read_libraries
+  read_verilog $::netlist_file
+  link_design $::top_module
+  read_constraints 0
+  apply_design_settings
+}
+
+# Behind the clock tree the constraints are read with clock_tree_built set, so
+# that port delays count from the mean clock arrival, and clocks are propagated.
+proc read_constraints {tree_built} {
+  set ::clock_tree_built $tree_built
+  read_sdc $::sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc load_stage {name {tree_built 0}} {
+  read_libraries
+  read_db [file join $::build_dir $name.odb]
+  read_constraints $tree_built
+  apply_design_settings
+  apply_routing_settings
+}
+
+proc save_stage {name} {
+  global_connect
+  write_db [file join $::build_dir $name.odb]
+  write_def [file join $::build_dir $name.def]
+}
+
+# GEOMETRY
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu_value} {
+  return [expr {double($dbu_value) / [[block] getDbUnitsPerMicron]}]
+}
+
+# NETLIST QUERIES
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
+# The database keeps the escapes of the netlist's names (u_a.q\[3\]).
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc is_synchronizer {inst} {
+  return [regexp $::sync_register_regex [plain_name $inst]]
+}
+
+# Returns the scan flop that replaces a register, or nothing for registers
+# that stay as they are (synchronizers, flops with asynchronous pins).
+proc scan_master_for {inst} {
+  if {![is_register $inst] || [is_synchronizer $inst]} {
+    return ""
+  }
+  set name [[$inst getMaster] getName]
+  if {![regexp {^([^_]+)_(ASAP7.*)$} $name -> base suffix]} {
+    return ""
+  }
+  if {![dict exists $::scan_swap_map $base]} {
+    return ""
+  }
+  return [dict get $::scan_swap_map $base]_$suffix
+}
+
+# Walks back from a clock pin through buffers, inverters and clock gates to
+# the port that feeds it, and returns that port's clock name.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL" || [is_register $inst]} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# FENCES
+# Cells that repair or the tree builder add join no group, and the legalizer
+# would push them out of an exclusive fence. Before each detailed placement,
+# a new cell that stands inside a fence joins that fence's group.
+proc adopt_fence_cells {} {
+  set adopted 0
+  foreach region [[block] getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    set group [lindex $groups 0]
+    set boxes [$region getBoundaries]
+    foreach inst [[block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL"} {
+        continue
+      }
+      if {![$inst isPlaced] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr adopted
+          break
+        }
+      }
+    }
+  }
+  puts "Fences: $adopted new cells joined their fence"
+}
+
+# TIMING REPORTS
+proc slack_summary {clock delay} {
+  set paths [find_timing_paths -path_group $clock -path_delay $delay \
+    -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq ""} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  if {$worst eq ""} {
+    return [format "%9s %10s %7s" - - -]
+  }
+  return [format "%9.1f %10.1f %7d" $worst $total $failing]
+}
+
+proc report_clock_slacks {stage} {
+  set report [open [file join $::build_dir $stage.slack.txt] w]
+  puts $report "# generated by the $stage stage of the layout flow, slack in ps"
+  puts $report [format "%-9s %9s %10s %7s %9s %10s %7s" clock setup_wns setup_tns failing hold_wns hold_tns failing]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set line [format "%-9s %s %s" $clock [slack_summary $clock max] [slack_summary $clock min]]
+    puts $report $line
+    puts "Slack $stage: $line"
+  }
+  close $report
+}
