@@ -1,0 +1,83 @@
+# LAYOUT TOOLS
+LAYPNR      ?= laypnr
+OPENROAD    ?= openroad
+FLOW_HOME   ?= /opt/orfs/flow
+PNR_THREADS := 8
+
+# LAYOUT INPUTS
+PNR_DIR     ?= build/pnr
+PNR_NETLIST ?= build/synth/dcc_synth.v
+PNR_SDC     ?= constraints/dcc_func.sdc
+export FLOW_HOME PNR_DIR PNR_NETLIST PNR_SDC
+
+PNR_LIBRARY := flow/settings.tcl flow/setup.tcl
+PNR_RUN      = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_DIR)/logs/$(1).log
+
+.DELETE_ON_ERROR:
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-eco pnr-picture pnr-clean pnr-force
+
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds one hash of the tool version, the settings that make passes and
+# every input file, and is rewritten only when that hash changes.
+define pnr_stamp
+	@mkdir -p $(PNR_DIR)/logs
+	@{ $(LAYPNR) -version; echo $(PNR_THREADS) $(PNR_NETLIST) $(PNR_SDC); \
+	  sha256sum $(filter-out pnr-force,$^); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# stage name, script, step, inputs
+define pnr_stage
+$(PNR_DIR)/$(1).stamp: $(PNR_LIBRARY) flow/$(2).tcl $(4) $(PNR_SDC) pnr-force
+	$$(pnr_stamp)
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
+	@rm -f $$@
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	FLOW_STEP=$(3) $$(call PNR_RUN,$(1)) flow/$(2).tcl >/dev/null || \
+	  { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }; \
+	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(PNR_DIR)/logs/$(1).time
+
+$(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb
+	@test -f $$@
+endef
+
+# STAGES
+$(eval $(call pnr_stage,1_floorplan,floorplan,,flow/pdn.tcl $(PNR_NETLIST)))
+$(eval $(call pnr_stage,2_scan_swap,scan,swap,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_1_global_place,place,global,$(PNR_DIR)/2_scan_swap.odb))
+$(eval $(call pnr_stage,3_2_scan_stitch,scan,stitch,$(PNR_DIR)/3_1_global_place.odb))
+$(eval $(call pnr_stage,3_place,place,detail,$(PNR_DIR)/3_2_scan_stitch.odb))
+$(eval $(call pnr_stage,4_cts,cts,,$(PNR_DIR)/3_place.odb))
+$(eval $(call pnr_stage,5_route,route,,$(PNR_DIR)/4_cts.odb))
+$(eval $(call pnr_stage,6_final,final,,$(PNR_DIR)/5_route.odb))
+$(eval $(call pnr_stage,7_eco,eco,,$(PNR_DIR)/6_final.odb))
+
+$(PNR_DIR)/bumps.toml: $(PNR_DIR)/1_floorplan.odb
+	@test -f $@
+
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_2_scan_stitch.odb
+	@test -f $@
+
+$(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+	@test -f $@
+
+pnr-floorplan: $(PNR_DIR)/1_floorplan.def
+pnr-place: $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/bumps.toml
+pnr-cts: $(PNR_DIR)/4_cts.def
+pnr-route: $(PNR_DIR)/5_route.def
+pnr-final: $(PNR_DIR)/6_final.def
+pnr-eco: $(PNR_DIR)/7_eco.def
+
+# PICTURE
+pnr-picture: $(PNR_DIR)/3_place.png
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PNR_PICTURE_DEF=$< PNR_PICTURE=$@ \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl >$(PNR_DIR)/logs/$*.picture.log 2>&1
+
+pnr-force:
+
+pnr-clean:
+	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.stamp $(PNR_DIR)/logs

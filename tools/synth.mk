@@ -1,0 +1,117 @@
+# SYNTHESIS AND EQUIVALENCE
+# Included from tools/tools.mk. Rules rerun when the content of their inputs changes.
+
+BUILD         ?= build
+FLOW_HOME     ?= /opt/orfs/flow
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_LIST    := rtl/files.f
+SYNTH_SDC     := constraints/dcc_func.sdc
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_NETLIST := $(SYNTH_DIR)/dcc_synth.v
+SYNTH_RTL      = $(shell cat $(SYNTH_LIST) 2>/dev/null)
+
+# LIBRARIES
+# Flops and clock gates come from RVT alone, which also holds the clock gate cell that the RTL
+# instantiates. LVT and SLVT add logic cells for the paths that RVT cannot close. RVT goes first
+# because the first file sets the time unit, and the SRAM view goes last. Layout and the
+# equivalence check take the same list.
+SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,$(if $(filter RVT,$(vt)),SEQ) INVBUF SIMPLE AO OA, \
+                   $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                 $(SYNTH_LIB_DIR)/fakeram_256x128.lib
+export SYNTH_LIBS
+
+# Layout may resize flops into the other thresholds, so the equivalence check reads every one.
+EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+             $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+           $(SYNTH_LIB_DIR)/fakeram_256x128.lib
+
+.PHONY: synth synth-units eqcheck FORCE
+FORCE:
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the sums of the files behind it change, so make follows content.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@test -f $(SYNTH_LIST) || { echo "$(SYNTH_LIST) is missing"; exit 1; }
+	@sha256sum $(SYNTH_LIST) $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/synth.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# FLAT NETLIST
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	start=$$(date +%s); \
+	gatesyn --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) $(SYNTH_LIST) $(SYNTH_SDC) $(SYNTH_DIR) flat \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "run time $$(( $$(date +%s) - start )) s" >> $(SYNTH_DIR)/synth.log
+	cp $(SYNTH_SDC) $(SYNTH_DIR)/dcc_synth.sdc
+	awk '$$1 ~ /^[0-9]+$$/ && $$3 ~ /_ASAP7_75t_/ { vt = $$3; sub(/.*_/, "", vt); count[vt] += $$1; total += $$1 } \
+	     END { for (vt in count) printf "%-3s %7d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
+	  $(SYNTH_DIR)/cells.txt | sort > $(SYNTH_DIR)/vt_share.txt
+	@grep -E "^(Warning|ERROR)|FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# CELLS BY UNIT
+# A second build keeps the modules, optimized across their borders, so that every cell carries the
+# top instance it belongs to at the head of its name.
+$(SYNTH_DIR)/dcc_units.v: $(SYNTH_DIR)/inputs.sha256
+	mkdir -p $(SYNTH_DIR)/units
+	gatesyn $(SYNTH_SCRIPT) $(SYNTH_LIST) $(SYNTH_SDC) $(SYNTH_DIR)/units units \
+	  > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/units/synth.log; exit 1; }
+	cp $(SYNTH_DIR)/units/dcc_units.v $@
+
+$(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/dcc_units.v $(SYNTH_NETLIST)
+	awk '/^module /{top = 1} \
+	     top && /^  [A-Za-z_][A-Za-z0-9_]* +[^ ]+ *\($$/ { \
+	       name = $$2; sub(/^\\/, "", name); \
+	       unit = (index(name, ".") && name ~ /^u_/) ? substr(name, 1, index(name, ".") - 1) : "top"; \
+	       count[unit]++; total++ } \
+	     END { printf "%-20s %8s %7s\n", "unit", "cells", "share"; \
+	           for (unit in count) printf "%-20s %8d %6.1f%%\n", unit, count[unit], 100 * count[unit] / total | "sort -k2 -nr"; \
+	           close("sort -k2 -nr"); printf "%-20s %8d\n", "all", total }' $< > $@
+	@echo "flat netlist: $$(grep -cE '^  [A-Za-z_][A-Za-z0-9_]* +[^ ]+ *\($$' $(SYNTH_NETLIST)) cells" >> $@
+	@cat $@
+
+synth-units: $(SYNTH_DIR)/cells_by_unit.txt
+
+# EQUIVALENCE
+# Proves the netlist from global placement equal to the RTL, with scan held off. The checker refuses
+# paths through links and inputs in its own folder, so it runs in the real folder with inputs below it.
+NETLIST   ?= $(BUILD)/pnr/3_place.v
+EQ_DIR     = $(realpath $(BUILD))/synth/eqcheck
+EQ_CLOCKS := core_clk, dq0_clk, dq1_clk, ca_clk, apb_clk
+
+# The stages of the synthesis behind the netlist guide the proof. They are not rebuilt here, since a
+# newer synthesis would no longer match the layout's netlist.
+eqcheck: | $(SYNTH_NETLIST)
+	@test -f $(NETLIST) || { echo "$(NETLIST) is missing"; exit 1; }
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib
+	for lib in $(EQ_LIBS); do \
+	  case $$lib in *.gz) gunzip -c $$lib > $(EQ_DIR)/in/lib/$$(basename $$lib .gz) ;; \
+	                *) cp $$lib $(EQ_DIR)/in/lib/ ;; esac; done
+	gatesyn ref --top dcc $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads 4 \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v -f $(SYNTH_LIST) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput\s+\[15:0\]\s*scan_out\s*;/wire [15:0] scan_out;/' \
+	  $(NETLIST) > $(EQ_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'dcc'"; \
+	  echo "verilog_design2_top: 'dcc'"; \
+	  echo "liberty_files: [$$(cd $(EQ_DIR) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQ_CLOCKS)]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && start=$$(date +%s); eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -m1 Verdict run.log; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status

@@ -1,0 +1,16 @@
+# Tool rules, included by the top Makefile
+
+include tools/synth.mk
+include tools/pnr.mk
+-include tools/sim.mk
+
+.PHONY: floorplan place cts route final eco
+floorplan: pnr-floorplan
+place: pnr-place
+cts: pnr-cts
+route: pnr-route
+final: pnr-final
+eco: pnr-eco
+
+.PHONY: equivalence
+equivalence: eqcheck
