@@ -1,0 +1,538 @@
+PORTICO-DCC plan
+================
+
+PORTICO-DCC checks one x16 LPDDR5-6400 channel for a protocol analyzer. The PHY
+deserializes the bus and forwards it on three lanes, each with an 800 MHz clock
+of its own: two DQ byte lanes (64 data and 8 DMI bits a word) and the CA lane
+(14 bits and CS). The block decodes the commands, predicts which lane words
+carry each burst, checks link ECC, compares reads in a programmable window
+against a 32 KB shadow of the latest writes, and sends mismatch, ECC and
+timing-violation records to the trace buffer. The analyzer carries four copies,
+one per channel.
+
+We build it in ASAP7 at 1.125 GHz as one flat hardened level, ``dcc``, of
+about 48,000 cells and eight fakeram_256x128 SRAMs. A flat run of the flow and
+of sign-off takes minutes at this size, and the lanes get what they need from
+placement regions, so the block is not partitioned.
+
+What is seen at the ports and registers is specified in the interface note.
+This plan covers how the block is built.
+
+Data flow
+---------
+
+Each lane captures its word right behind the pins on its lane clock, tags it
+with a free-running 8-bit word index and writes it into a small asynchronous
+FIFO. On the core side the decoder reads the CA FIFO, tracks the open rows of
+the 16 banks and turns each RD16, WR16 or MWR into a prediction of the bus
+time of its first data word. The pending table holds the predictions. The
+burst assembler pops the two DQ FIFOs as aligned pairs, matches the first pair
+of a burst against the table and joins both pairs into one 256-bit burst.
+After the match the direction and modes are known, so DBI is undone in the
+lanes' core-side stage and the check bits go to link ECC. The shadow then
+writes or reads the burst's SRAM pair, and the compare and any finding go to
+the record queues and out on the trace stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Unit
+     - Clock
+     - Job
+   * - dcc_lane_dq (x2)
+     - dqN_clk, core_clk
+     - Capture, word index, FIFO write, root clock gate. Core side: DBI undone
+       once the burst's direction and mode are known
+   * - dcc_lane_ca
+     - ca_clk
+     - Capture of CA and CS, word index, power-down level and the lane's gate
+   * - dcc_async_fifo (x3)
+     - lane, core
+     - 8 entries, Gray pointers, two-flop synchronizers, registered head
+   * - dcc_cmd_decoder
+     - core_clk
+     - Command decode, bank state, mode-register shadow, predictions,
+       spacing checks
+   * - dcc_pending_table
+     - core_clk
+     - PENDING_DEPTH entries, allocate, match and retire in one cycle
+   * - dcc_burst_assembler
+     - core_clk
+     - Lane alignment and burst assembly
+   * - dcc_link_ecc
+     - core_clk
+     - SEC-DED syndrome and correction of four codewords a burst
+   * - dcc_shadow
+     - core_clk
+     - Window decode, 1,024 valid bits, window generation, SRAM control,
+       256-bit compare
+   * - dcc_sram_256x128 (x8)
+     - core_clk
+     - Wrapper around the kit's fakeram_256x128
+   * - dcc_record
+     - core_clk
+     - Record build, burst and command queues, output and skid registers
+   * - dcc_regs, dcc_apb
+     - core_clk, apb_clk
+     - Registers and counters, APB slave and its four-phase handshake
+   * - dcc_power
+     - core_clk (ungated)
+     - Idle detection, root clock enables, wake-up
+   * - dcc_clock_gate, dcc_sync, dcc_reset_sync
+     - any
+     - Wrappers for the ICG, the synchronizer and the reset synchronizer
+
+Throughput and pipeline
+-----------------------
+
+A BL16 burst takes two CK cycles of the bus, 2.5 ns. At 888.9 ps a core cycle,
+that is 2.8125 core cycles a burst, or 355.6 bursts per 1,000 core cycles at
+the full bus rate. The block accepts one burst every two core cycles (500 per
+1,000), 1.41 times the full rate. The workload run must report at least 355
+(the specification's throughput figure). Each lane pops one word a core cycle
+at most, and words arrive one a lane cycle, so the lanes set the pace and the
+pipeline has no stall.
+
+Cycles are counted from the cycle in which the burst's second pair of words
+leaves the FIFOs (cycle 0). Both DQ lanes of a burst pop together, so cycle 0
+is set by the later lane.
+
+============ ============================================================
+Cycle        Work
+============ ============================================================
+-1           First pair pops, table match, burst tag known
+0            Second pair pops, first word's decoded stage register
+1            Both words decoded, ECC syndromes of the four codewords
+             registered
+2            ECC correction, SRAM pair accessed at the edge that ends the
+             cycle with wd_in straight from the correction, valid bits
+             updated
+3            SRAM read data registered beside the pair
+4 to 5       256-bit compare, record build
+6            Burst record queue
+7            Output register, trace_valid seen in cycle 8
+============ ============================================================
+
+Every burst uses the SRAM port once, at the edge that ends cycle 2, for reads
+and writes alike. Two bursts are at least two cycles apart, so they do not
+meet at the port, a write stores corrected data, and a read two cycles after a
+write to the same entry sees it. A missing-burst item carries no data and only
+clears a valid bit, so it may follow a burst by one cycle. The assembler and
+table let at most one item into the pipeline a cycle.
+
+With trace_ready high a burst record is valid on the stream in cycle 8. The
+trace buffer's pre-trigger window allows 10 cycles from the last word leaving
+its FIFO, which leaves two cycles of margin. Burst records have their own
+queue with priority at the output, so a stream of command records cannot
+delay them.
+
+Sizing
+------
+
+**Pending table.** An entry lives from the decode of its command until its
+first pair arrives, ``L = latency + d`` CK, where d is how much later the DQ
+words reach the core than the CA word of the same CK cycle (the PHY's lane
+delays and the FIFO crossing). At the full bus rate an entry is allocated each
+2 CK, so at most ``L/2 + 1`` entries are live, and a depth N covers
+``L <= 2(N - 1)``.
+
+================ ==================================
+PENDING_DEPTH    Longest L covered at full rate
+================ ==================================
+12               22 CK
+16               30 CK
+24               46 CK
+================ ==================================
+
+The longest latency in the reset tables is RL 17 CK. Twelve entries cover it
+with up to 5 CK of d, and sixteen with up to 13 CK. The depth also sets the
+width of the one-cycle match loop (PENDING_DEPTH comparisons for the match,
+the conflict check and the missing check). We plan 16. The depth is chosen at
+the first synthesis from the slack of that loop, between 12 and 24.
+
+**Lane FIFOs.** The core pops at 1.125 GHz and a lane writes at 0.8 GHz, so a
+FIFO that is being read does not fill. It holds only the words in flight
+through the pointer synchronizer and the registered head (about three core
+cycles) and those waiting for the other lane. Eight entries leave room above
+the slip threshold of six words.
+
+**Record queues.** With every burst failing at the full bus rate, burst records
+come at 0.356 a core cycle. Eight queue entries and the output and skid
+registers hold 10 records, which is about 28 core cycles with trace_ready low
+before the first drop. The four-entry command queue merges records once three
+entries are taken.
+
+Clocks and modes
+----------------
+
+============= ================== ========= ============== =========================
+Clock         Source             Period    Uncertainty    Sinks
+                                           setup / hold
+============= ================== ========= ============== =========================
+core_clk      analyzer PLL       888.9 ps  25 / 8 ps      most flops, all SRAMs
+dq0_clk       PHY, forwarded     1,250 ps  35 / 8 ps      DQ lane 0
+dq1_clk       PHY, forwarded     1,250 ps  35 / 8 ps      DQ lane 1
+ca_clk        PHY, forwarded     1,250 ps  35 / 8 ps      CA lane
+apb_clk       system             10 ns     25 / 8 ps      APB slave
+scan_clk      tester             10 ns     35 / 8 ps      every scan flop (shift)
+============= ================== ========= ============== =========================
+
+The lane clocks are mesochronous with each other and asynchronous to core_clk.
+No path runs from one lane to another, and each lane crosses into core_clk
+alone. apb_clk is asynchronous to all of them.
+
+The modes are ``func``, the main mode, and ``shift``. In shift the tester drives
+scan_clk into all five clock pins, so the shift constraints define one clock
+on those pins. There is no clock mux in the block, which keeps each lane root
+down to one gate.
+
+Resets
+------
+
+Each domain has an active-low reset pin. The pin goes through a
+dcc_reset_sync in that domain, which asserts at once and releases after two
+flops. The logic behind it resets synchronously, because no ASAP7 scan flop
+has an asynchronous reset. The reset synchronizers are not scanned.
+
+A reset that enters another running domain (a lane reset into the core, the
+core reset into a lane, APB and core into each other) goes through a
+dcc_sync on the receiving clock. Its assertion is synchronized as well as its
+release, because the receiving logic resets synchronously and must see the
+reset change at a clock edge.
+
+A root clock gate is held open while its domain or the core is in
+reset, and the enables reset to open, so synchronous resets always see clock
+edges.
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - DQ lane n
+     - Clears lane n's capture, word index and both sides of its FIFO. Marks
+       the DQn offset stale. Clears the pending table (entries counted as
+       unchecked) and flushes the shadow. Both DQ lanes are discarded while the
+       core sees the reset. A burst between its cycle -1 and cycle 0 is
+       dropped without a record. Lane n's gate is held open.
+   * - CA
+     - Clears the CA lane, its word index, its power-down level and both sides
+       of its FIFO, and the decoder's partial command. Sets all banks
+       UNKNOWN. Marks both DQ offsets stale, because the CA index restarts
+       while the DQ indices run on. Clears the pending table and flushes the
+       shadow. The CA gate is held open.
+   * - Core
+     - Clears the checker, its configuration and counters, every FIFO's read
+       side, the record queues and the output stage. Holds each lane's write
+       side clear until the core is out of reset. Marks both offsets stale,
+       sets all banks UNKNOWN and returns the mode-register shadow and the
+       latency tables to their reset values. While it lasts, APB accesses end
+       with apb_pslverr set, trace_valid is low and the lanes write nothing.
+       All root gates are held open. The lane word indices and the CA
+       power-down level are kept.
+   * - APB
+     - Clears the APB side of the handshake, and through a synchronizer its
+       core side. Traffic, records and counters go on.
+
+On a lane reset the FIFO sides clear in a safe order. The core side blocks
+reads as soon as it sees the lane reset. The write side clears its pointer two
+lane cycles after the pin, and the cleared pointer needs two more core cycles
+through the Gray synchronizer, so the core always blocks reads before it can
+see the cleared pointer.
+
+After a core reset every bank's row is unknown, so no shadow write or compare
+happens in a bank until its next ACT. The mode-register shadow is loadable
+over APB, because a running system sends no new MRW.
+
+Power and clock gating
+----------------------
+
+Idle is the bus in power-down with all five clocks running. The CA gate, both
+DQ gates and the core gate are then closed. Idle standard-cell power, macros
+excluded, must be 15% of full load or less. Both figures come from the routed
+netlist with extracted parasitics and the activity of two testbench runs of
+the same length, test=workload and test=idle. Neither is measured yet.
+
+- core_clk enters a root clock gate. An ungated branch, core_free_clk, holds
+  the core reset synchronizer, dcc_power, the APB request synchronizer, the
+  lanes' reset synchronizers into the core and the CA power-down level
+  synchronizer. Everything else in the core is on the gated branch.
+- Each DQ lane has one ICG at its clock root. Its enable (dq_enable) comes from
+  the core through a two-flop synchronizer on the lane's ungated branch, so the
+  gating check is timed in the lane domain. The gate is forced open while the
+  lane's reset or the core reset is active.
+- The CA lane owns its gate. Its ungated branch captures CA and CS every
+  cycle and keeps the power-down level, set by a PDE word and cleared by PDX
+  or any word with CS high. The gate is enabled when the level is clear, when
+  the word just captured has CS high (so the exit word is written), or in
+  reset. The PDE word itself is written before the gate closes.
+- dcc_power closes the core gate and drops dq_enable only while the
+  synchronized power-down level is set, the table is empty, the assembler holds
+  no word, every pipeline stage, both record queues and the output and skid
+  registers are empty with trace_valid low, no APB request is pending and no
+  domain is in reset. It reopens both as soon as any of these stops holding.
+- scan_en forces the gates open.
+
+Waking from an exit takes the CA capture, two core_clk edges through the level
+synchronizer, the enable register and two lane edges through the DQ enable
+synchronizer. From the stage count that is about 6.4 ns plus up to a cycle
+of each clock for phase, an estimate. The first data after an exit comes at
+least tXP plus WL after the PDX command, and test=powerdown checks with the
+first command at tXP that it is captured.
+
+Floorplan
+---------
+
+The core area is set from the synthesized netlist with scan flops:
+
+``core area = (standard-cell area + 11,236 um2) / 0.54``
+
+The macros take 8 x 16.72 x 84 um = 11,236 um2, and 0.54 is the starting
+utilization. The standard-cell area is to be set from the first synthesis. The
+earlier planning estimate of about 7,000 um2 gives about 33,800 um2.
+
+The macro row sets the width. Each pair is two macros with a 16 um channel
+between them, 16.72 + 16 + 16.72 = 49.44 um, and four pairs abut back to back
+in 197.8 um, so the core is 200 um wide. The pairs then stand on a 50 um pitch,
+which widens each channel to 16.56 um. The height is the area over 200 um (170
+um with the estimate, aspect 1.18). The outline may not exceed an aspect of
+1.3, so at 200 um wide the height must lie between 154 and 260 um. That fits
+standard-cell areas from about 5,400 to 16,800 um2 at 54%. Outside that range
+the macro row is planned again.
+
+- The eight macros stand in one row flush against the north core edge. Their
+  pins lie on one long edge on M4. In each pair the west macro is mirrored
+  (MY) and the east one unrotated, so both face the channel, and pairs meet at
+  their pinless edges. Pair p holds window bursts 256p to 256p+255, west macro
+  low half, east macro high half.
+- Each channel (about 1,390 um2) takes rows with taps, since it is wider than
+  14 um. It holds the pair's 256 read-data registers and the delay cells on the
+  SRAM address, enable and write-enable pins.
+- The logic fills the southern band under the macro row (86 um high with the
+  estimate), in data-flow order from west to east: lanes, FIFO read sides and
+  assembly, decoder and pending table, ECC, compare, record queues, APB and
+  counters.
+- The lanes sit in fenced regions on the west edge of the southern band, from
+  north to south dq0, ca, dq1, each beside its own pins. Region sizes follow
+  from the first synthesis.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 12 64 10
+
+   * - Edge
+     - Ports, north to south
+     - Count
+   * - West
+     - dq0 lane (clock pin amid its data pins), ca lane, dq1 lane,
+       scan_in and scan_out [2:0]
+     - 171
+   * - East
+     - trace stream, then APB, scan_en, scan_in and scan_out [15:3]
+     - 240
+   * - South
+     - core_clk and core_rst_n at the middle
+     - 2
+
+All signal pins lie within the southern band. With the estimated height the
+east edge spreads 240 pins over 86 um, about 0.36 um a pin.
+
+Clock structure and budgets
+---------------------------
+
+Lane clocks
+~~~~~~~~~~~
+
+Each lane root has one ICG next to its clock pin, and the capture flops sit
+within a few microns of the data pins. The lane budget at SS is 350 ps at most
+from the clock pin to the flops and 80 ps at most of spread across the lane's
+flops. We aim at about 200 ps and 50 ps.
+
+The PHY's data is valid by 500 ps after the lane clock edge at the pin and
+changes no earlier than 80 ps after it. With L the clock insertion to a capture
+flop, D the data path from the pin to its D input, and h and s the flop's
+hold and setup times at the corner, the capture holds when
+
+``D + 80 >= L + h + 8``
+
+and meets setup when
+
+``D + 500 + s + 35 <= 1250 + L``.
+
+So ``L + h - 72 <= D <= L + 715 - s``. With D padded to about L, hold keeps
+72 - h and setup about 715 - s, some 700 ps. The 5% derates of sign-off
+(data early and clock late for hold, the reverse for setup) turn this into
+
+``(1.05 L + h - 72) / 0.95 <= D <= (0.95 L + 715 - s) / 1.05``.
+
+=========== ======================= ========================
+L           D at least (hold)       D at most (setup)
+=========== ======================= ========================
+200 ps      145 ps + 1.05 h         862 ps - 0.95 s
+350 ps      311 ps + 1.05 h         998 ps - 0.95 s
+=========== ======================= ========================
+
+Each capture path is therefore padded to a little more than the clock insertion
+of its flop, at both SS and FF, and setup is not a concern. The spread limit
+keeps the padding alike across a lane. The lane inputs are constrained from the
+lane clock at its pin, not from the mean register arrival, because the PHY's
+window is given at the pin.
+
+Core clock
+~~~~~~~~~~
+
+core_clk has one root ICG near its pin at the middle of the south edge, a
+balanced trunk on M6 and M7 to the band and the SRAM channels, and low-Vt
+clock buffers. Insertion is 350 ps at most and skew 80 ps at most over all
+sinks, SRAM clock pins included. The design review estimated 260 to 330 ps of
+insertion, so the first tree build measures it. A core path has 863.9 ps
+(888.9 - 25), less any skew that works against it.
+
+The SRAM clock pins are balanced with the flops, with no intended offset. The
+SRAM timing model is typical-only, so sign-off derates it by 10%, and the
+figures below are estimates.
+
+- Clock to output 218 ps, 240 ps derated. The read data then has about 620 ps,
+  less skew, to reach the registers in the channel.
+- Setup 50 ps, 55 ps derated. The correction stage and the wires to wd_in have
+  about 809 ps, less skew.
+- Hold 50 ps, 55 ps derated, plus the 8 ps uncertainty and any skew. The long
+  wd_in paths from the correction stage meet it, and delay cells on the
+  address, enable and write-enable pins do the rest.
+
+Ports on core_clk
+~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. The trace
+outputs have 888.9 - 445 - 25 = 418.9 ps for clock to output and the wire to
+the east pins, and trace_ready has the same for its wire and the setup of the
+output and skid registers, which it alone drives. Both registers stand at the
+east edge. APB paths have 6 ns of the 10 ns period beside the 4 ns budgets in
+and out, and the scan ports likewise beside their 40%.
+
+SLVT stays at 32% of cells or less, counted on the routed netlist.
+
+Crossings
+---------
+
+Each crossing is bounded with set_max_delay of at most one source period, and
+1.25 ns at most over the block, with set_false_path -hold on the same paths.
+The exceptions are written on the crossing's pins (launch flops to
+synchronizer first stages, FIFO storage to read registers), so they hold in
+both modes. In shift, scan_clk drives all five trees and the crossings become
+same-clock paths, which the same exceptions cover. No scan data crosses a
+domain, since each chain stays in one domain and no synchronizer stage is on a
+chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 28 20
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Bound
+   * - FIFO write pointer
+     - lane to core
+     - Gray, two flops
+     - 1.25 ns
+   * - FIFO storage to read head
+     - lane to core
+     - qualified by the pointer
+     - 1.25 ns
+   * - FIFO read pointer
+     - core to lane
+     - Gray, two flops
+     - 0.889 ns
+   * - dq_enable
+     - core to DQ lane
+     - two flops
+     - 0.889 ns
+   * - CA power-down level
+     - CA to core_free_clk
+     - two flops
+     - 1.25 ns
+   * - Lane resets
+     - lane to core
+     - dcc_sync
+     - 1.25 ns
+   * - Core reset
+     - core to lanes, APB
+     - dcc_sync
+     - 0.889 ns
+   * - APB request
+     - APB to core_free_clk
+     - two flops, four-phase
+     - 1.25 ns
+   * - Address, write data, write flag
+     - APB to core
+     - held, qualified by the request
+     - 1.25 ns
+   * - Acknowledge
+     - core to APB
+     - two flops, four-phase
+     - 0.889 ns
+   * - Read data
+     - core to APB
+     - held, qualified by the acknowledge
+     - 0.889 ns
+   * - APB reset
+     - APB to core
+     - dcc_sync
+     - 1.25 ns
+   * - Reset pins
+     - outside to own domain
+     - dcc_reset_sync
+     - 1.25 ns
+
+The bounds keep held data ahead of its control. A FIFO word and its pointer
+leave on the same lane edge. The word settles within 1.25 ns, and the read side
+uses it no earlier than two core cycles (1.78 ns) after the pointer's first
+stage caught the change. APB data settles within 1.25 ns against the request's
+1.78 ns, and read data within 0.889 ns against two apb_clk cycles.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 across the macros' M4
+supply bars) and an M8 and M9 mesh. Each rail is fed from bump points on M9
+at a pitch of about 40 um, about five by four points over the core, and these
+points are given to sign-off as the power sources. Signals route on M1 to M7.
+
+Static IR drop is 3% per rail at most, 21 mV at the typical corner's 0.7 V. In
+a hierarchy the levels' drops add and the budget is divided between them. This
+block is hardened as one level with the bumps on its M9, so all of the 21 mV is
+the block's. The drop is computed from the workload's power with 3 mW per SRAM
+macro (24 mW for the eight). No figure is measured yet.
+
+Scan
+----
+
+Sixteen chains, each within one clock domain:
+
+============ ===================== ======
+Chain bits   Domain                Pins
+============ ===================== ======
+0            dq0_clk               west
+1            ca_clk                west
+2            dq1_clk               west
+3            apb_clk               east
+4 to 15      core_clk              east
+============ ===================== ======
+
+The core's twelve chains are balanced, and their length follows from the scan
+insertion. Reset synchronizers and synchronizer stages are left off the
+chains. scan_en drives the test enable of each clock gate. In the RTL the scan
+ports stand unconnected and scan_out is driven low. The chains are stitched by
+location after the first global placement. Shift runs at 100 MHz with scan_clk
+on all five clock pins and 40% of the period for the scan ports in and out.
+
+Status
+------
+
+The RTL is not frozen yet. At freeze the block's outline joins the
+specification's limits. Cell count, standard-cell area, core height, clock
+insertion and skew, power, IR drop and the lane figures are to be set from the
+first synthesis and the first routed runs.

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps going after a failure, and ends with the pass and fail count.
+set -u
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+step signoff-function make ci-signoff
+step flow-to-placement make place
+step equivalence make equivalence
+step signoff-early make early
+step floorplan-targets make checks
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
