@@ -333,9 +333,9 @@ FIFO a cycle.
 - Both heads present with equal t: both pop together as an aligned pair.
 - Both present with different t: the lane whose t is behind (by the signed
   8-bit difference) pops alone, and its word is discarded.
-- One head present: the core waits. If that head has waited 8 core cycles
-  while the other FIFO stayed empty, it is discarded and ALIGN_SLIPS counts
-  it. This is a stopped lane clock.
+- One head present: the core waits. If one FIFO holds 6 or more words while the
+  other has no head, or only a head that is behind, its head is discarded and
+  ALIGN_SLIPS counts it. This is a stopped lane clock.
 - While either DQ offset is stale, or either DQ lane is in reset as the core
   sees it, both lanes pop and discard freely. No pair is presented and nothing
   is counted.
