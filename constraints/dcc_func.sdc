@@ -81,7 +81,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # RESETS
-# A reset pin clears its own synchronizer at once and is released through two flops, so it is
+# A reset pin sets its own synchronizer at once and is released through two flops, so it is
 # bounded from the pin instead of timed to a clock, and has no removal check.
 set resets [get_ports {core_rst_n dq0_rst_n dq1_rst_n ca_rst_n apb_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from $resets
@@ -100,16 +100,19 @@ set capture [get_pins {u_*.u_core_reset_sync.meta_q*/D u_*.u_enable_sync.meta_q*
 set_max_delay $from_core -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
-# Lanes to core: the FIFO write pointers, the lane resets and the CA power-down level.
-set launch [get_pins {u_*.u_fifo.write_gray_q*/CLK u_*.u_lane_reset_sync.sync_q*/CLK u_ca.powerdown_q*/CLK}]
-set capture [get_pins {u_*.u_fifo.u_write_gray_sync.meta_q*/D u_*.u_lane_reset_core_sync.meta_q*/D u_ca.u_powerdown_sync.meta_q*/D}]
+# Lanes to core: the FIFO write pointers, the lane resets, the core reset as each lane sees it,
+# and the CA power-down level.
+set launch [get_pins {u_*.u_fifo.write_gray_q*/CLK u_*.u_lane_reset_sync.sync_q*/CLK u_*.u_core_reset_sync.sync_q*/CLK
+                      u_ca.powerdown_q*/CLK}]
+set capture [get_pins {u_*.u_fifo.u_write_gray_sync.meta_q*/D u_*.u_lane_reset_core_sync.meta_q*/D
+                       u_*.u_core_reset_echo_sync.meta_q*/D u_ca.u_powerdown_sync.meta_q*/D}]
 set_max_delay $into_core -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
-# Lanes to core: an entry is loaded into the head register only after its write pointer has
-# passed the synchronizer, two core cycles or more after the entry was written.
+# Lanes to core: an entry is loaded into the head and key registers only after its write pointer
+# has passed the synchronizer, two core cycles or more after the entry was written.
 set launch [get_pins u_*.u_fifo.storage_q*/CLK]
-set capture [get_pins u_*.u_fifo.head_q*/D]
+set capture [get_pins {u_*.u_fifo.head_q*/D u_*.u_fifo.key_q*/D}]
 set_max_delay $into_core -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 

@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 35 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # SCAN ENABLE
-# Held high while shifting: every scan flop takes its scan input and every clock gate is open.
+# Held high while shifting, so that every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 # PORT DRIVE AND LOAD
@@ -43,7 +43,7 @@ set_output_delay {*}$outside -max 4000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
 # RESETS
-# A reset pin clears its own synchronizer at once and is released through two flops, so it is
+# A reset pin sets its own synchronizer at once and is released through two flops, so it is
 # bounded from the pin instead of timed to a clock, and has no removal check.
 set resets [get_ports {core_rst_n dq0_rst_n dq1_rst_n ca_rst_n apb_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from $resets
@@ -63,16 +63,19 @@ set capture [get_pins {u_*.u_core_reset_sync.meta_q*/D u_*.u_enable_sync.meta_q*
 set_max_delay $from_core -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
-# Lanes to core: the FIFO write pointers, the lane resets and the CA power-down level.
-set launch [get_pins {u_*.u_fifo.write_gray_q*/CLK u_*.u_lane_reset_sync.sync_q*/CLK u_ca.powerdown_q*/CLK}]
-set capture [get_pins {u_*.u_fifo.u_write_gray_sync.meta_q*/D u_*.u_lane_reset_core_sync.meta_q*/D u_ca.u_powerdown_sync.meta_q*/D}]
+# Lanes to core: the FIFO write pointers, the lane resets, the core reset as each lane sees it,
+# and the CA power-down level.
+set launch [get_pins {u_*.u_fifo.write_gray_q*/CLK u_*.u_lane_reset_sync.sync_q*/CLK u_*.u_core_reset_sync.sync_q*/CLK
+                      u_ca.powerdown_q*/CLK}]
+set capture [get_pins {u_*.u_fifo.u_write_gray_sync.meta_q*/D u_*.u_lane_reset_core_sync.meta_q*/D
+                       u_*.u_core_reset_echo_sync.meta_q*/D u_ca.u_powerdown_sync.meta_q*/D}]
 set_max_delay $into_core -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
-# Lanes to core: an entry is loaded into the head register only after its write pointer has
-# passed the synchronizer, two core cycles or more after the entry was written.
+# Lanes to core: an entry is loaded into the head and key registers only after its write pointer
+# has passed the synchronizer, two core cycles or more after the entry was written.
 set launch [get_pins u_*.u_fifo.storage_q*/CLK]
-set capture [get_pins u_*.u_fifo.head_q*/D]
+set capture [get_pins {u_*.u_fifo.head_q*/D u_*.u_fifo.key_q*/D}]
 set_max_delay $into_core -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 

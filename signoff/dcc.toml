@@ -41,3 +41,55 @@ sources.VSS = [["M9", 32.160, 32.970], ["M9", 32.160, 72.970], ["M9", 32.160, 11
 what = "constant_output"
 names = ["trace_data[127]", "trace_data[126]"]
 reason = "the record types 1 and 2 leave the top two bits of the type field at 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dq0_rst_n", "dq1_rst_n", "ca_rst_n", "apb_rst_n"]
+reason = "each reset pin sets its own domain's reset synchronizer at once and is released by two flops of that clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_power.u_reset_sync.sync_q", "u_dq0.u_lane_reset_sync.sync_q", "u_dq1.u_lane_reset_sync.sync_q", "u_ca.u_lane_reset_sync.sync_q", "u_apb.u_apb_reset_sync.sync_q"]
+reason = "a domain's reset enters every other running domain through a two-flop synchronizer of the receiving clock, which carries its assertion as well as its release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dq0.u_fifo.write_gray_q", "u_dq1.u_fifo.write_gray_q", "u_ca.u_fifo.write_gray_q", "u_dq0.u_fifo.read_gray_q", "u_dq1.u_fifo.read_gray_q", "u_ca.u_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power.gate_open_q", "u_ca.powerdown_q"]
+reason = "levels: the DQ lane gate enable from the core, and the bus power-down level from the CA lane"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dq0.u_core_reset_sync.sync_q", "u_dq1.u_core_reset_sync.sync_q", "u_ca.u_core_reset_sync.sync_q"]
+reason = "the core reset as each lane sees it, returned to the core so that read flushes last until the lane has seen the reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q", "u_apb.core_down_q"]
+reason = "four-phase request into the core, and the core-down flag back to the APB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack_q"]
+gated_by = ["u_apb.u_core_down_sync.sync_q"]
+reason = "four-phase acknowledge; its synchronizer is also cleared while the APB side sees the core down"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dq0.u_fifo.storage_q", "u_dq1.u_fifo.storage_q", "u_ca.u_fifo.storage_q"]
+reason = "FIFO entries, loaded into the head and key registers only after their write pointer has passed the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_address_q", "u_apb.hold_write_data_q", "u_apb.hold_write_q"]
+reason = "request fields held from the launch until the acknowledge returns, read by the core after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_q"]
+reason = "response held by the core, loaded on the APB side after the acknowledge synchronizer"
