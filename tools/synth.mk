@@ -13,8 +13,7 @@ SYNTH_RTL      = $(shell cat $(SYNTH_LIST) 2>/dev/null)
 # LIBRARIES
 # Flops and clock gates come from RVT alone, which also holds the clock gate cell that the RTL
 # instantiates. LVT and SLVT add logic cells for the paths that RVT cannot close. RVT goes first
-# because the first file sets the time unit, and the SRAM view goes last. Layout and the
-# equivalence check take the same list.
+# because the first file sets the time unit, and the SRAM view goes last.
 SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,$(if $(filter RVT,$(vt)),SEQ) INVBUF SIMPLE AO OA, \
                    $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -82,6 +81,8 @@ NETLIST   ?= $(BUILD)/pnr/3_place.v
 EQ_DIR     = $(realpath $(BUILD))/synth/eqcheck
 EQ_CLOCKS := core_clk, dq0_clk, dq1_clk, ca_clk, apb_clk
 
+# The proof takes every x of the RTL as free, so the netlist must agree whatever value it stands
+# for. Undriven nets and x constants in the RTL can leave it without an answer, and are printed.
 # The stages of the synthesis behind the netlist guide the proof. They are not rebuilt here, since a
 # newer synthesis would no longer match the layout's netlist.
 eqcheck: | $(SYNTH_NETLIST)
@@ -93,6 +94,8 @@ eqcheck: | $(SYNTH_NETLIST)
 	gatesyn ref --top dcc $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads 4 \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v -f $(SYNTH_LIST) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings \
+	  | sed 's/^/RTL finding: /' || true
 	perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput\s+\[15:0\]\s*scan_out\s*;/wire [15:0] scan_out;/' \
 	  $(NETLIST) > $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages

@@ -4,8 +4,8 @@ file mkdir $out_dir
 set_thread_count 4
 
 # LIBRARIES
-# The list comes from tools/synth.mk, which layout and equivalence share. Its first file sets the
-# time unit (ps) and the SRAM view comes last.
+# The list comes from SYNTH_LIBS in tools/synth.mk. Its first file sets the time unit (ps), and
+# the SRAM view comes last.
 foreach lib $::env(SYNTH_LIBS) { read_liberty $lib }
 
 # DFFHQx4 has no scan twin, and every flop must be swappable to SDFH after the floorplan.
