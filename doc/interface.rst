@@ -335,25 +335,34 @@ FIFO a cycle.
   8-bit difference) pops alone, and its word is discarded.
 - One head present: the core waits. If one FIFO holds 6 or more words while the
   other has no head, or only a head that is behind, its head is discarded and
-  ALIGN_SLIPS counts it. This is a stopped lane clock.
+  ALIGN_SLIPS counts it. This is a stopped lane clock. The FIFO can then also
+  be full when its lane captures a word. Such a word is dropped at the lane,
+  and ALIGN_SLIPS counts it when the lane's next word is popped (up to three
+  dropped in a row are counted).
 - While either DQ offset is stale, or either DQ lane is in reset as the core
   sees it, both lanes pop and discard freely. No pair is presented and nothing
   is counted.
 
 A presented pair is compared with the pending table in the cycle in which it
 pops. When it matches an entry, that cycle is cycle -1 of the burst, and the
-next aligned pair is taken as the burst's second word without a table
-lookup. The cycle in which that second pair pops is cycle 0. Both lanes of a
-burst therefore leave their FIFOs in the same core cycles. A pair that matches
-nothing is discarded. If a slip is counted while a burst waits for its second
-pair, the burst ends as a missing burst in that cycle. It gives a missing-burst
-record, counts in MISSING_BURSTS, and a write clears its valid bit.
+burst is held until its second word. The next aligned pair is that second word
+when its bus time is t_first + 1, and it is then taken without a table lookup.
+The cycle in which that second pair pops is cycle 0. Both lanes of a burst
+therefore leave their FIFOs in the same core cycles. A pair that matches
+nothing is discarded.
+
+A held burst ends as a missing burst when the next aligned pair has any other
+bus time, or when a slip is counted while it waits. The cycle in which it ends
+is its cycle 0. It gives a missing-burst record and counts in MISSING_BURSTS
+(it has already counted in BURSTS_CHECKED at its match), and a write clears
+its valid bit. A pair that ends a held burst is compared with the table as a
+first pair in the same cycle.
 
 Pending table
 -------------
 
-The table holds PENDING_DEPTH entries (16 planned, 12 to 24 allowed, see the
-plan). Allocation, match and retire all take effect in one core cycle.
+The table holds PENDING_DEPTH entries (24 in this build, 12 to 24 allowed,
+see the plan). Allocation, match and retire all take effect in one core cycle.
 
 Allocate
   A burst command to an OPEN or UNKNOWN bank is allocated an entry with its
@@ -364,32 +373,49 @@ Allocate
   CLOSED_BANK record in any case.
 
 Conflict
-  If a valid entry has ``(t_first - entry.t_first) mod 256`` in {255, 0, 1},
-  the two bursts' words overlap. The command gives a BUS_CONFLICT record and
-  no entry. Any entry valid at the start of the cycle counts here, including
-  one that retires in that cycle.
+  A new burst must start 2 to 127 words after every valid entry and after the
+  burst held between its two pairs, that is, ``(t_first - entry.t_first) mod
+  256`` must lie in 2 to 127 for each of them. Otherwise the command gives a
+  BUS_CONFLICT record and no entry. Any entry valid at the start of the cycle
+  counts here, including one that retires in that cycle. Legal traffic
+  returns data in command order, so only a faulty stream is refused, and the
+  entries always stand in bus order without sharing a word.
 
 Full
   If no entry is free, counting those freed in the same cycle, the command
   gives a TABLE_FULL record and no entry. An entry freed in a cycle can be
-  taken by a command in that same cycle.
+  taken by a command in that same cycle. A command refused for a conflict is
+  not also counted as full.
 
 Match
   A presented pair with bus time t retires the valid entry whose t_first
-  equals t. At most one entry can match, since entries do not overlap.
+  equals t. At most one entry can match, since entries do not overlap. An
+  entry that has been passed no longer matches.
 
 Missing
   A valid entry with ``(t - entry.t_first) mod 256`` in 1 to 127, for the t
-  of a presented pair, has been passed. The oldest such entry retires as a
-  missing burst. At most one retires as missing per cycle, and none in a cycle
-  in which a second pair pops, so that at most one item enters the pipeline a
-  cycle. A missing item enters the pipeline in its retire cycle, which is its
-  cycle 0.
+  of a presented pair, has been passed. Entries stand in bus order, so the
+  oldest entry has been passed whenever any entry has, and the oldest entry
+  retires as a missing burst. At most one retires as missing per cycle, and
+  none in a cycle in which a held burst ends, so that at most one item enters
+  the pipeline a cycle. A missing item enters the pipeline in its retire cycle,
+  which is its cycle 0.
+
+Age
+  An entry that has not matched 193 to 256 core cycles after its allocation is
+  taken as passed, and retires as missing as above. Its age is counted in steps
+  of 64 core cycles. The longest latency in the tables (63 CK) is about 89 core
+  cycles, so only a stopped lane reaches this limit. It keeps a passed entry
+  from looking like a future one once its first word is more than 127 words
+  behind.
 
 Clear
-  A DQ lane reset or a CA reset, as seen by the core, clears all entries. Each
-  counts in BURSTS_UNCHECKED and gives no record. The core reset clears the
-  table without counting.
+  A DQ lane reset or a CA reset, as seen by the core, clears all entries, and
+  so does a write to DQ0_OFFSET or DQ1_OFFSET, in the core cycle after the
+  write. Each entry counts in BURSTS_UNCHECKED and gives no record. An offset
+  write also drops a held burst without a record, because every pending
+  prediction moves with the offset. The core reset clears the table without
+  counting.
 
 STATUS[12:8] gives the number of valid entries.
 
@@ -404,12 +430,16 @@ shadow_en and the window generation are taken at decode, together, and travel
 with the burst.
 
 A flush clears all 1,024 valid bits and advances the 7-bit window
-generation. At most one flush happens in a core cycle and no write is in
-flight for more than about 110 core cycles, so the generation cannot wrap
-under a write. These flush:
+generation. It also takes every burst in flight out of the window: each pending
+entry, the burst held between its two pairs, and each burst that has not yet
+reached the SRAM stage. Such a burst neither writes, nor sets or clears a valid
+bit, nor is compared. A command decoded in the cycle of a flush from a register
+write or a reset is taken out as well. The generation compare at the SRAM stage
+stays as a second guard. These flush:
 
 - a write to WIN_BASE, a write to CTRL that changes shadow_en, and a write to
   FLUSH with bit 0 set
+- a write to DQ0_OFFSET or DQ1_OFFSET, which also clears the table
 - a WR16 or MWR that gets no entry (TABLE_FULL, BUS_CONFLICT, CLOSED_BANK, a
   stale offset or ``CTRL.check_en = 0``)
 - a WR16 or MWR to an UNKNOWN bank, which gets an entry but whose address is
@@ -654,10 +684,10 @@ trace_ready high.
 
 With trace_ready high from the burst's cycle 0 on, a burst record is on the
 stream (trace_valid high) by cycle 8 at the latest. Cycle 0 is the cycle in
-which the burst's second pair leaves the FIFOs, or the retire cycle of a
-missing burst. The trace buffer's window allows 10 cycles. This holds at the
-full bus rate whatever the command stream does, because burst records have
-their own queue and go first.
+which the burst's second pair leaves the FIFOs, the cycle in which a held
+burst ends as missing, or the retire cycle of a missing entry. The trace
+buffer's window allows 10 cycles. This holds at the full bus rate whatever the
+command stream does, because burst records have their own queue and go first.
 
 APB
 ---
@@ -707,12 +737,14 @@ ignored.
      - DQ0_OFFSET
      - RW
      - 0
-     - [7:0]. A write clears the stale flag
+     - [7:0]. A write clears the stale flag, clears the pending table and
+       flushes
    * - 0x014
      - DQ1_OFFSET
      - RW
      - 0
-     - [7:0]. A write clears the stale flag
+     - [7:0]. A write clears the stale flag, clears the pending table and
+       flushes
    * - 0x018
      - WIN_BASE
      - RW
@@ -794,8 +826,8 @@ cycle.
    * - 0x108
      - BURSTS_UNCHECKED
      - Burst commands with no entry because of a stale offset or check_en 0,
-       entries cleared by a lane or CA reset, and matched bursts in a mode
-       that cannot be checked
+       entries cleared by a lane or CA reset or an offset write, and matched
+       bursts in a mode that cannot be checked
    * - 0x10C
      - MISMATCHES
      - Reads that mismatched
@@ -807,7 +839,7 @@ cycle.
      - Codewords uncorrectable
    * - 0x118
      - MISSING_BURSTS
-     - Entries retired as missing
+     - Entries retired as missing, and held bursts ended as missing
    * - 0x11C
      - BUS_CONFLICTS
      - Burst commands refused for a bus conflict
@@ -928,10 +960,17 @@ Where requests meet
    * - Allocation and retire in one cycle
      - The freed entry can be taken. TABLE_FULL only when no entry is free
        after that cycle's match and missing retire
-   * - Allocation that overlaps an entry retiring in that cycle
+   * - Allocation less than 2 or more than 127 words after an entry retiring
+       in that cycle
      - BUS_CONFLICT, no entry
-   * - Missing retire due in a cycle in which a second pair pops
+   * - Allocation and a held burst whose second pair pops in that cycle
+     - The held burst counts in the conflict test
+   * - Missing retire due in a cycle in which a held burst ends
      - The missing retire waits for the next cycle
+   * - Pair after a burst's first pair with a bus time other than
+       t_first + 1
+     - The held burst ends as missing, and the pair is compared with the table
+       as a first pair
    * - WR16 then RD16 of one shadow entry
      - Bursts reach the SRAM stage in bus order and at least two cycles
        apart, so the read is compared with the write's corrected data
@@ -951,8 +990,8 @@ Where requests meet
    * - Flush between a burst's decode and its SRAM stage
      - The burst is stale and does nothing at the SRAM stage
    * - Command decoded in the cycle in which an APB write flushes
-     - It gets the old base with the old generation or the new with the new.
-       The order is free
+     - It is taken out of the window, or it is decoded after the flush with
+       the new base. The order is free
    * - Burst record queue full
      - The record is dropped and counted (see Queues)
    * - Three or more command queue entries taken
@@ -966,8 +1005,8 @@ Where requests meet
        latency table
      - Old or new value. The order is free
    * - DQn_OFFSET written with entries pending
-     - Pending entries may match or retire as missing, free. Software writes
-       offsets with the table empty
+     - The entries and a held burst are dropped without a record, the
+       entries count in BURSTS_UNCHECKED, and the shadow is flushed
    * - DQn_OFFSET write during a reset that sets its flag
      - The flag stays set
    * - Power-down exit while the core is waiting to stop its clocks
