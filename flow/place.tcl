@@ -16,10 +16,8 @@ switch $::env(FLOW_STEP) {
     estimate_parasitics -placement
 
     # ELECTRICAL REPAIR
-    # scan_en is held at 0 by case analysis in the functional constraints, so
-    # its nets are only buffered when asked for.
     buffer_ports -inputs -outputs
-    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin -case_ports
+    repair_design_with_enable_free -slew_margin $place_slew_margin -cap_margin $place_cap_margin
     adopt_fence_cells
     detailed_placement
 

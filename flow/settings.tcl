@@ -3,6 +3,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir    $::env(PNR_DIR)
 set netlist_file $::env(PNR_NETLIST)
 set sdc_file     $::env(PNR_SDC)
+set shift_sdc_file constraints/dcc_shift.sdc
 set top_module   dcc
 
 # LIBRARIES
@@ -65,11 +66,6 @@ set m7_strap        {width 0.544 pitch 10.8 offset 2.0}
 set mesh_strap      {width 1.6   pitch 40.0 offset 10.0}   ;# M8 and M9, one bump per crossing
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}   ;# ohm per square, missing in the platform
 
-# ROUTING
-set min_signal_layer M2
-set max_signal_layer M7
-set route_layer_adjustment 0.25
-
 # SCAN
 set scan_chain_domain [dict create \
   0 dq0_clk 1 ca_clk 2 dq1_clk 3 apb_clk \
@@ -95,4 +91,45 @@ set place_cap_margin  10
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer  M5
-set hold_margin       5
+set clock_trunk_layers M5-M7
+set clock_skew_bound  40                    ;# ps, half the skew budget
+set clock_root_gates [dict create \
+  core_clk u_power.u_gate.u_icg dq0_clk u_dq0.u_gate.u_icg \
+  dq1_clk u_dq1.u_gate.u_icg ca_clk u_ca.u_gate.u_icg]
+
+# TIMING REPAIR
+# The delay cells are barred with the other xp cells and freed for hold repair
+# alone. Lane inputs take most of them, about 100 ps each at SS, because the
+# PHY's 80 ps of hold at the pin does not grow with the clock tree.
+set hold_margin      5
+set shift_hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setup_margin     5
+
+# ROUTING
+set min_signal_layer M2
+set max_signal_layer M7
+set route_layer_adjustment 0.25
+set extraction_rules $platform_dir/rcx_patterns.rules
+set route_slew_margin 10                    ;# percent, repair at global route
+set route_cap_margin  10
+
+# FILL
+# A gap takes the filler of its neighbours' threshold voltage. Decap cells are
+# left out, because placed after routing they can break spacing to the wires.
+set filler_cells {}
+foreach flavor {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# GDS
+set cell_gds_files [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+
+# ECO
+# Sign-off read hold about 2 ps below the flow's own extraction, so the last
+# repair keeps a few ps in hand.
+set eco_hold_margin 5

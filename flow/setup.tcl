@@ -1,5 +1,21 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# TOOL OPTIONS
+# The router build may take options beyond OpenROAD's. PNR_TOOL_OPTIONS names
+# a file that sets tool_options(COMMAND) to them, and commands without an
+# entry run as in OpenROAD.
+array set tool_options {}
+if {[info exists ::env(PNR_TOOL_OPTIONS)] && $::env(PNR_TOOL_OPTIONS) ne ""} {
+  source $::env(PNR_TOOL_OPTIONS)
+}
+
+proc tool_options {command} {
+  if {[info exists ::tool_options($command)]} {
+    return $::tool_options($command)
+  }
+  return {}
+}
+
 # LIBRARIES
 proc read_libraries {} {
   define_corners {*}[dict keys $::lib_corners]
@@ -32,7 +48,7 @@ proc apply_design_settings {} {
 
 # The routing layers need the tracks of the floorplan.
 proc apply_routing_settings {} {
-  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_trunk_layers
   set_global_routing_layer_adjustment $::min_signal_layer-$::max_signal_layer $::route_layer_adjustment
 }
 
@@ -48,18 +64,21 @@ proc load_netlist {} {
 
 # Behind the clock tree the constraints are read with clock_tree_built set, so
 # that port delays count from the mean clock arrival, and clocks are propagated.
-proc read_constraints {tree_built} {
+proc read_constraints {tree_built {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::sdc_file
+  }
   set ::clock_tree_built $tree_built
-  read_sdc $::sdc_file
+  read_sdc $sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
 }
 
-proc load_stage {name {tree_built 0}} {
+proc load_stage {name {tree_built 0} {sdc ""}} {
   read_libraries
   read_db [file join $::build_dir $name.odb]
-  read_constraints $tree_built
+  read_constraints $tree_built $sdc
   apply_design_settings
   apply_routing_settings
 }
@@ -68,6 +87,18 @@ proc save_stage {name} {
   global_connect
   write_db [file join $::build_dir $name.odb]
   write_def [file join $::build_dir $name.def]
+}
+
+# ELECTRICAL REPAIR
+# The constraints hold scan_en by case analysis, and the timer then gives its
+# buffer tree no slew, while sign-off still judges that. The enable is freed
+# while the design is repaired, and set back to 0 as in the functional
+# constraints.
+proc repair_design_with_enable_free {args} {
+  set enable [get_ports $::scan_enable_port]
+  unset_case_analysis $enable
+  repair_design {*}$args
+  set_case_analysis 0 $enable
 }
 
 # GEOMETRY
@@ -183,6 +214,17 @@ proc adopt_fence_cells {} {
     }
   }
   puts "Fences: $adopted new cells joined their fence"
+}
+
+# ROUTER REPORTS
+proc count_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
 }
 
 # TIMING REPORTS

@@ -6,9 +6,22 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PNR_PICTURE_DEF)
 
-# Cells, macros, fences and pins only: the grid and the rows would cover them.
+# A placement shows cells, macros, fences and pins only, because the grid and
+# the rows would cover them. A routed layout shows its signal and clock wires
+# as well, still without the grid.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set options {}
-foreach control {Layers/* Nets/* Rows/* Instances/Physical/*} {
+set hidden {Nets/Power Nets/Ground Rows/* Instances/Physical/*}
+if {!$routed} {
+  lappend hidden Layers/* Nets/*
+}
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options [file normalize $::env(PNR_PICTURE)]
+save_image -resolution 0.4 {*}$options [file normalize $::env(PNR_PICTURE)]
