@@ -1,6 +1,7 @@
 # LAYOUT TOOLS
 LAYPNR      ?= laypnr
 OPENROAD    ?= openroad
+KLAYOUT     ?= klayout
 FLOW_HOME   ?= /opt/orfs/flow
 PNR_THREADS := 8
 
@@ -8,13 +9,24 @@ PNR_THREADS := 8
 PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= build/synth/dcc_synth.v
 PNR_SDC     ?= constraints/dcc_func.sdc
+PNR_SHIFT_SDC := constraints/dcc_shift.sdc
 export FLOW_HOME PNR_DIR PNR_NETLIST PNR_SDC
 
-PNR_LIBRARY := flow/settings.tcl flow/setup.tcl
+# Options of the router's own, beyond OpenROAD's, that the flow adds to its
+# commands.
+PNR_TOOL_OPTIONS := tools/pnr_options.tcl
+export PNR_TOOL_OPTIONS
+
+# 6_final takes the ECO's database, or with PNR_ECO=0 the routing's.
+PNR_ECO ?= 1
+PNR_FINAL_SOURCE := $(if $(filter 1,$(PNR_ECO)),7_eco,5_route)
+
+PNR_LIBRARY := flow/settings.tcl flow/setup.tcl $(PNR_TOOL_OPTIONS)
 PNR_RUN      = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_DIR)/logs/$(1).log
 
 .DELETE_ON_ERROR:
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-eco pnr-picture pnr-clean pnr-force
+.PHONY: layout layout-checks
 
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # stamp holds one hash of the tool version, the settings that make passes and
@@ -49,10 +61,16 @@ $(eval $(call pnr_stage,2_scan_swap,scan,swap,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_1_global_place,place,global,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,3_2_scan_stitch,scan,stitch,$(PNR_DIR)/3_1_global_place.odb))
 $(eval $(call pnr_stage,3_place,place,detail,$(PNR_DIR)/3_2_scan_stitch.odb))
-$(eval $(call pnr_stage,4_cts,cts,,$(PNR_DIR)/3_place.odb))
+$(eval $(call pnr_stage,4_cts,cts,,$(PNR_DIR)/3_place.odb $(PNR_SHIFT_SDC)))
 $(eval $(call pnr_stage,5_route,route,,$(PNR_DIR)/4_cts.odb))
-$(eval $(call pnr_stage,6_final,final,,$(PNR_DIR)/5_route.odb))
-$(eval $(call pnr_stage,7_eco,eco,,$(PNR_DIR)/6_final.odb))
+$(eval $(call pnr_stage,7_eco,eco,,$(PNR_DIR)/5_route.odb $(PNR_SHIFT_SDC)))
+$(eval $(call pnr_stage,6_final,final,$(PNR_FINAL_SOURCE),$(PNR_DIR)/$(PNR_FINAL_SOURCE).odb))
+
+# GDS
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/def_to_gds.py flow/settings.tcl
+	@echo "layout: 6_final.gds"
+	@$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def=$< -rd gds=$@ >$(PNR_DIR)/logs/6_final.gds.log 2>&1 || \
+	  { tail -5 $(PNR_DIR)/logs/6_final.gds.log; exit 1; }
 
 $(PNR_DIR)/bumps.toml: $(PNR_DIR)/1_floorplan.odb
 	@test -f $@
@@ -67,11 +85,29 @@ pnr-floorplan: $(PNR_DIR)/1_floorplan.def
 pnr-place: $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/bumps.toml
 pnr-cts: $(PNR_DIR)/4_cts.def
 pnr-route: $(PNR_DIR)/5_route.def
-pnr-final: $(PNR_DIR)/6_final.def
+pnr-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 pnr-eco: $(PNR_DIR)/7_eco.def
+layout: pnr-final $(PNR_DIR)/6_final.png
+
+# LAYOUT CHECKS
+# Clock insertion and spread, the SLVT share and the lane data sheet, on the
+# final layout.
+PNR_REPORTS := $(PNR_DIR)/reports
+
+layout-checks: $(PNR_DIR)/6_final.def
+	@mkdir -p $(PNR_REPORTS)
+	@status=0; \
+	PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/clock_report.tcl \
+	  >$(PNR_REPORTS)/clock_report.log 2>&1 || status=1; \
+	tail -n 20 $(PNR_REPORTS)/clock_report.log; \
+	python3 scripts/slvt_share.py $< || status=1; \
+	PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/lane_datasheet.tcl \
+	  >$(PNR_REPORTS)/lane_datasheet.log 2>&1 || status=1; \
+	tail -n 4 $(PNR_REPORTS)/lane_datasheet.log; \
+	exit $$status
 
 # PICTURE
-pnr-picture: $(PNR_DIR)/3_place.png
+pnr-picture: $(PNR_DIR)/3_place.png $(PNR_DIR)/6_final.png
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PNR_PICTURE_DEF=$< PNR_PICTURE=$@ \
@@ -80,4 +116,4 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.def scripts/layout_picture.tcl
 pnr-force:
 
 pnr-clean:
-	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.stamp $(PNR_DIR)/logs
+	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.gds $(PNR_DIR)/*.stamp $(PNR_DIR)/logs
