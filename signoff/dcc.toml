@@ -1,6 +1,12 @@
 include = "signoff/dcc.limits.toml"
 design = "design.json"
 
+# The power runs: the workload by default, and the idle run for the idle figure
+# (-D power_run=+test=idle -D power_window=idle).
+[vars]
+power_run = "test=workload"
+power_window = "workload"
+
 [files]
 synth = "build/synth/dcc_synth.v"
 def = "build/pnr/6_final.def"
@@ -32,7 +38,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # build/pnr/bumps.toml; copy them again whenever the grid moves.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "$power_run"
+from_ns = "${power_window}_start_ns"
+to_ns = "${power_window}_end_ns"
 sources.VDD = [["M9", 12.160, 12.970], ["M9", 12.160, 52.970], ["M9", 12.160, 92.970], ["M9", 12.160, 132.970], ["M9", 52.160, 12.970], ["M9", 52.160, 52.970], ["M9", 52.160, 92.970], ["M9", 52.160, 132.970], ["M9", 92.160, 12.970], ["M9", 92.160, 52.970], ["M9", 92.160, 92.970], ["M9", 92.160, 132.970], ["M9", 132.160, 12.970], ["M9", 132.160, 52.970], ["M9", 132.160, 92.970], ["M9", 132.160, 132.970], ["M9", 172.160, 12.970], ["M9", 172.160, 52.970], ["M9", 172.160, 92.970], ["M9", 172.160, 132.970]]
 sources.VSS = [["M9", 32.160, 32.970], ["M9", 32.160, 72.970], ["M9", 32.160, 112.970], ["M9", 32.160, 152.970], ["M9", 72.160, 32.970], ["M9", 72.160, 72.970], ["M9", 72.160, 112.970], ["M9", 72.160, 152.970], ["M9", 112.160, 32.970], ["M9", 112.160, 72.970], ["M9", 112.160, 112.970], ["M9", 112.160, 152.970], ["M9", 152.160, 32.970], ["M9", 152.160, 72.970], ["M9", 152.160, 112.970], ["M9", 152.160, 152.970], ["M9", 192.160, 32.970], ["M9", 192.160, 72.970], ["M9", 192.160, 112.970], ["M9", 192.160, 152.970]]
 

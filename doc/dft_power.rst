@@ -1,0 +1,152 @@
+PORTICO-DCC scan and power notes
+================================
+
+Scan chains
+-----------
+
+The block has 16 scan chains. Plain flops are swapped for ASAP7 SDFH scan flops after the
+floorplan, and the layout stitches them by location after global placement. Every chain stays
+inside one clock domain. The synchronizer stages of the FIFO pointers, the resets and the gate
+enables are not on any chain (90 flops in layout 437aa45a). The SDFH cell has only a QN
+output, so a bit is inverted at every flop it passes.
+
+In shift mode ``scan_en`` is high and one tester clock (10 ns) drives all five clock pins. The
+clock gates take ``scan_en`` as their test enable, so every branch of the clock tree runs.
+
+Layouts are named here by the start of the SHA-256 of their ``6_final.def``. The chains of
+layout 437aa45a:
+
+===== ========== =====
+Chain Domain     Flops
+===== ========== =====
+0     dq0_clk    749
+1     ca_clk     218
+2     dq1_clk    749
+3     apb_clk    76
+4     core_clk   813
+5     core_clk   813
+6     core_clk   813
+7     core_clk   814
+8     core_clk   813
+9     core_clk   813
+10    core_clk   813
+11    core_clk   814
+12    core_clk   813
+13    core_clk   813
+14    core_clk   813
+15    core_clk   814
+Total            11551
+===== ========== =====
+
+Chain lengths change with the netlist. ``build/pnr/scan_chains.txt`` lists the flops of each
+chain in shift order and is the reference for the bench below.
+
+Shift simulation
+----------------
+
+Sign-off does not trace the chains, so we flush them in a gate-level simulation of the stitched
+netlist. ``scripts/scan_bench.py`` reads the chain list and the netlist and writes a bench under
+``build/dft/``. The bench holds the resets high and ``scan_en`` at 1, ties the functional inputs
+low and shifts all 16 chains at once on the 10 ns scan clock.
+
+Each chain gets the same pattern:
+
+- a one that walks across the chains (chain k sees it in cycle k), then a walking zero, so that
+  every chain carries a marker of its own
+- 0011 repeated until the longest chain has been flushed with 64 bits of it
+
+After edge n the scan output of a chain of length L must equal bit n - L of its input pattern,
+inverted when L is odd. Flops start from random values, so no output before edge L of a chain is
+judged. Besides the outputs, the bench follows the state of every scan flop in a model of
+its chain and reports the first flop that differs. A mismatch line names the chain, its domain
+and length, the cycle and the pattern bit. The run ends with ``SCAN PASS`` or ``SCAN FAIL`` and
+a non-zero exit on failure.
+
+The kit's RVT models of the SDFH and ICG cells work in the simulator as they are. The kit has
+no Verilog for the LVT and SLVT cells, so the generator copies the RVT modules under their names
+at run time. The netlist's scan flops must be exactly the flops of the chain list, or the
+generator stops before any simulation.
+
+``make scan-sim`` runs the routed netlist, and ``SCAN_NETLIST=build/pnr/3_place.v`` takes the
+netlist after placement. ``make scan-sim-bad`` exchanges the scan inputs of flop 100 of chain 4
+and flop 200 of chain 5 in a copy of the netlist, and passes only if the bench then fails.
+
+Results on layout 437aa45a:
+
+======================== ========================= ============================================
+Run                      Netlist                   Result
+======================== ========================= ============================================
+``scan-sim``             ``6_final.v``             SCAN PASS, 3025 output bits checked
+``scan-sim``, seed 2     ``6_final.v``             SCAN PASS, 3025 output bits checked
+``scan-sim``             ``3_place.v``             SCAN PASS, 3025 output bits checked
+``scan-sim-bad``         ``6_final.v``, swapped    SCAN FAIL on chains 4 and 5
+======================== ========================= ============================================
+
+The failing run finds the break where it was made::
+
+    SCAN MISMATCH chain 4 (core_clk, 813 flops) cycle 813, pattern bit 1: scan_out 0, expected 1
+    SCAN MISMATCH chain 5 (core_clk, 813 flops) cycle 814, pattern bit 2: scan_out 0, expected 1
+    SCAN CHAIN 4 FAIL: 47 of 98 output bits wrong
+      first wrong flop: position 100 (u_shadow.s3_data_q[249]$_DFF_P_), from cycle 101
+    SCAN CHAIN 5 FAIL: 16 of 98 output bits wrong
+      first wrong flop: position 200 (u_shadow.read_pair0_q[181]$_DFFE_PP_), from cycle 202
+    SCAN FAIL 2 of 16 chains
+
+Building the bench takes about 10 s and the shift under a second. The simulation has no cell
+delays, so it proves the connections and the order of the chains, not shift timing, which the
+shift mode of the timing sign-off covers.
+
+Idle and full-load power
+------------------------
+
+Idle power of the standard cells must be at most 15% of their power under full load. The SRAM
+macros are left out of both figures.
+
+Both figures come from the power check of sign-off, run twice on the final netlist with its
+extracted parasitics. Only the bench run and its window differ:
+
+========= ==================== ============================================
+Figure    Bench run            Window
+========= ==================== ============================================
+Full load ``test=workload``    ``workload_start_ns`` to ``workload_end_ns``
+Idle      ``+test=idle``       ``idle_start_ns`` to ``idle_end_ns``
+========= ==================== ============================================
+
+The bench prints both windows, each 10 us long. The full-load window covers traffic at the full
+burst rate, and the idle window the bus in power-down with every clock running at the pins.
+Without a window the idle run would also count its start-up and the bursts that follow
+power-down exit. The idle run is given as plusargs because ``design.json`` names only the
+workload as a run, and sign-off refuses ``test=idle`` as a run name.
+
+Standard-cell power is ``power_mw - macro_power_mw`` of the power check in each ``report.json``.
+``scripts/power_ratio.py`` reads both reports, prints the two figures and their ratio, and fails
+above 15%, when a report, a passing power check or a figure is missing, or when the two reports
+record different inputs.
+
+Results
+~~~~~~~
+
+========= ========= ================= =========== =========== ==============
+Layout    Run       Power check       Total (mW)  SRAMs (mW)  Cells (mW)
+========= ========= ================= =========== =========== ==============
+eae51544  Full load pass              74.509      49.357      25.152
+eae51544  Idle      pass              25.492      25.031      0.461
+437aa45a  Full load fail (bench)      \-          \-          \-
+437aa45a  Idle      pass              25.496      25.031      0.465
+========= ========= ================= =========== =========== ==============
+
+On layout eae51544 idle is 1.8% of full load. Both runs exported the same DEF, but the tree
+changed while they ran, and their reports record different hashes of the DEF, the synthesized
+netlist, two RTL files and both SDCs. ``power_ratio.py`` therefore refuses the pair::
+
+    full     25.152 mW standard cells (74.509 mW total, 49.357 mW macros)
+    idle      0.461 mW standard cells (25.492 mW total, 25.031 mW macros)
+    POWER RATIO FAIL: the runs differ in build/pnr/6_final.def, build/synth/dcc_synth.v, ...
+
+On layout 437aa45a the workload fails on the final netlist, so the check gives no figure::
+
+    BENCH FAIL unexpected record: command code 7 op 4 bank 8 row 0x155 col 50 index 44 merged 0
+    seq 5 drop 0, after: [735464]
+
+An earlier layout failed the workload with the same kind of record. The ratio stays open until
+both runs pass on one layout in an unchanged tree and the script passes on their reports.
