@@ -3,6 +3,7 @@
 include tools/synth.mk
 include tools/pnr.mk
 -include tools/sim.mk
+include tools/dft.mk
 
 .PHONY: floorplan place cts route final eco
 floorplan: pnr-floorplan
