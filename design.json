@@ -85,7 +85,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=resets",
+      "+test=apb_resets",
+      "+test=ecc",
+      "+test=shadow",
+      "+test=missing",
+      "+test=random",
+      "+test=faulty_stream",
+      "+test=backpressure",
+      "+test=powerdown",
+      "+test=modes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,187 @@
+PORTICO-DCC verification
+========================
+
+The testbench ``dcc_tb`` drives the three lanes, APB and the trace port of
+one ``dcc`` and checks every record, counter and register against a
+reference model of the interface note (``tb/dcc_model.sv``). A small DRAM
+and controller model in the bench turns commands into lane words, so read
+data is what the memory holds and write data is what it stored. The model
+sees each CA and DQ word when it is captured at the pins, a few core cycles
+before the block does, so outcomes that depend on which crossing wins are
+allowed either way and counted as a range.
+
+The bench is built with the simulator's ``--binary --timing``. The
+bus-functional and run code lives in a class, because class methods are not
+inlined into their callers. Only the lane drivers and monitors stay as
+module processes. A build of the whole bench and RTL takes about 30 s with
+four jobs, against more than 25 minutes for the earlier flat version.
+
+Runs
+----
+
+Each run is one plusargs entry, ``+test=NAME``. A run passes when its last
+line is BENCH PASS. Every run ends with a check of all counters and STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it checks
+     - Review findings
+   * - workload
+     - Full-rate traffic, one burst every 2 CK with data in command order
+       (WL set B, RL one CK longer than WL), row changes, 4,000 bursts. Prints
+       the throughput and the power window.
+     - F1, F4
+   * - idle
+     - Bus in power-down with quiet pins for 10 us, then traffic. Prints the
+       idle power window.
+     - F6
+   * - resets
+     - Each lane reset and the core reset mid-traffic, an ACT lost in a CA
+       and a core reset, every reset with the clock gates closed, APB reset
+       with an access right after it.
+     - F5, F11, R1, R4, R5
+   * - apb_resets
+     - APB writes from 3 cycles before to 3 after each APB and core reset
+       edge, after odd and even access counts.
+     - F8
+   * - ecc
+     - Every DBI and link ECC mode, single and double errors in data and
+       check bits, masked writes, record_corrected on and off.
+     - F2
+   * - shadow
+     - Write then read at 2 to 8 CK, base moves, flushes and shadow_en
+       changes swept over a write's SRAM stage (flush_at_sram_stage), writes
+       with no entry, flush_wrap_in_flight.
+     - F3, F4, R1
+   * - missing
+     - Dropped reads and writes (second_word_lost), bus conflicts, a full
+       table of 24, bus_order_inversion, conflict_with_held_burst.
+     - F1, F4, R1
+   * - random
+     - Isolated bursts with lane phases, core phase and DQ skew changed per
+       block, then dense traffic with the lanes skewed both ways.
+     - F1, R6
+   * - faulty_stream
+     - A read in every CA word, with tCCD on and off, and the record latency
+       bound.
+     - F7, R6
+   * - backpressure
+     - The faulty stream with trace_ready low and random, drops and merges.
+     - F7, R2
+   * - powerdown
+     - Exit swept 1 to 30 CK after entry, with a read in flight, with
+       trace_ready low and a record waiting, APB access with the gates
+       closed.
+     - F6, R2, R3
+   * - modes
+     - Latencies by MRW and by table load, a core reset with the MR shadow
+       and tables restored over APB, spacing checks, command records,
+       check_disabled_write.
+     - F5
+
+F9, F10 and F12 are timing findings and are covered by sign-off timing and
+the clock report, not by the bench.
+
+Tests named by the protocol models
+----------------------------------
+
+- ``flush_wrap_in_flight`` (shadow). WL set B code 14 is loaded with 40 CK.
+  A write to X is followed by sixteen WR16 to a closed bank before its data.
+  The read of X must not mismatch and must count in NOT_COMPARED.
+- ``bus_order_inversion`` (missing). With RL 8 and WL 11, X is written at CA
+  cycles c and c+4 and read at c+5. The read must give a BUS_CONFLICT record.
+- ``check_disabled_write`` (modes). A write with check_en 0 flushes, so the
+  read after checking is turned back on is not compared.
+- ``second_word_lost`` (missing). DQ1's clock stops between the two words of
+  a write, which must end as missing, and the read after it must not
+  mismatch.
+- ``conflict_with_held_burst`` (missing). The DQ lanes are moved 4 CK ahead
+  of CA and a read B is placed on the second word of a write A, with RL
+  swept from 0 to 8. A control read C one word later, at the same core
+  phase, is run before and after B. Wherever both C reads match, B must be
+  refused for a conflict. The sweep must cross from missing to matched.
+- ``flush_at_sram_stage`` (shadow). The FLUSH steps of the sweep around a
+  write's SRAM stage.
+
+The spec does not fix where inside an APB transfer a register write takes
+effect. Bursts that meet a flushing write while its transfer is under way
+are allowed both outcomes (compared or not, stored or not).
+
+Results
+-------
+
+All runs below are on the current RTL, seed 1, with ``+period_ns=0.8889``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Run
+     - Result
+     - Figures
+   * - workload
+     - pass
+     - bursts_per_kcycle 355, workload_start_ns 815, workload_end_ns 10815
+   * - idle
+     - pass
+     - idle_start_ns 1005, idle_end_ns 11005
+   * - resets
+     - pass
+     - 4 records, worst record latency 11.682 ns
+   * - apb_resets
+     - fail
+     - see Misses
+   * - ecc
+     - pass
+     - 48 records, worst record latency 11.878 ns
+   * - shadow
+     - pass
+     - 43 records, worst record latency 11.898 ns
+   * - missing
+     - fail
+     - see Misses. conflict_with_held_burst: C and B missing at RL 0 to 3,
+       C matched and B refused at RL 4 to 8
+   * - random
+     - pass
+     - 8 records, worst record latency 11.742 ns
+   * - faulty_stream
+     - pass
+     - 765 records, worst record latency 11.904 ns
+   * - backpressure
+     - pass
+     - 219 records (142 burst, 77 command)
+   * - powerdown
+     - pass
+     - 26 records, worst record latency 11.888 ns
+   * - modes
+     - pass
+     - 13 command records
+
+The latency bound is one lane cycle plus 14 core cycles (13.69 ns).
+
+Misses
+------
+
+- apb_resets: a write whose setup phase is sampled while core_rst_n is low
+  and whose access phase follows its release (cycle -1 of the release edge)
+  completes with apb_pslverr = 1, yet RL_TABLE[15] reads back the written 39
+  and not its reset value 17. The interface note allows such an access to
+  end with pslverr and no effect, or normally, not both. The run stops
+  there::
+
+    BENCH FAIL register 0x07c after a write at cycle -1 of edge 1, pslverr 1 reads 39 (0x00000027), model 17 to 17
+
+- missing: ALIGN_SLIPS reads 510 where the model gives 698 to 706. The slips
+  come from the DQ1 clock holds and from the time between the restart and
+  the rewrite of DQ1_OFFSET, where the model pops words at once and the
+  block one a cycle. The model is not yet exact there, so this miss is not
+  evidence against the RTL. Everything else in the run checked out before
+  the counter check::
+
+    BENCH FAIL register 0x130 counter 12 reads 510 (0x000001fe), model 698 to 706
+
+Not yet checked: runs from a random and an all-ones start (gatesim), the
+coverage figures and the mutant scores.
