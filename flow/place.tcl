@@ -24,12 +24,14 @@ switch $::env(FLOW_STEP) {
     # SETUP REPAIR
     estimate_parasitics -placement
     repair_timing -setup
+    buffer_bare_ports
     adopt_fence_cells
     detailed_placement
     check_placement
 
     estimate_parasitics -placement
     report_clock_slacks 3_place
+    source [file join [file dirname [info script]] place_checks.tcl]
     save_stage 3_place
     write_verilog -remove_cells [list $tap_master] [file join $build_dir 3_place.v]
 
