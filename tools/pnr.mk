@@ -60,7 +60,7 @@ $(eval $(call pnr_stage,1_floorplan,floorplan,,flow/pdn.tcl $(PNR_NETLIST)))
 $(eval $(call pnr_stage,2_scan_swap,scan,swap,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_1_global_place,place,global,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,3_2_scan_stitch,scan,stitch,$(PNR_DIR)/3_1_global_place.odb))
-$(eval $(call pnr_stage,3_place,place,detail,$(PNR_DIR)/3_2_scan_stitch.odb))
+$(eval $(call pnr_stage,3_place,place,detail,$(PNR_DIR)/3_2_scan_stitch.odb flow/place_checks.tcl))
 $(eval $(call pnr_stage,4_cts,cts,,$(PNR_DIR)/3_place.odb $(PNR_SHIFT_SDC)))
 $(eval $(call pnr_stage,5_route,route,,$(PNR_DIR)/4_cts.odb))
 $(eval $(call pnr_stage,7_eco,eco,,$(PNR_DIR)/5_route.odb $(PNR_SHIFT_SDC)))
@@ -82,7 +82,16 @@ $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
 	@test -f $@
 
 pnr-floorplan: $(PNR_DIR)/1_floorplan.def
-pnr-place: $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/bumps.toml
+# PLACEMENT GATE
+# flow/place_checks.tcl stops the placement stage on an unconstrained endpoint,
+# an illegal macro or an open supply pin. A constraint that matches nothing is
+# only a warning of the timer, so the stage logs are searched for it here.
+$(PNR_DIR)/3_place.gate: $(PNR_DIR)/3_place.odb
+	@if grep -h -E "not found\.$$|does nothing" $(PNR_DIR)/logs/1_*.log $(PNR_DIR)/logs/2_*.log $(PNR_DIR)/logs/3_*.log; then \
+	  echo "placement gate: a constraint matches nothing"; exit 1; fi
+	@echo "placement gate: every constraint matches" | tee $@
+
+pnr-place: $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/bumps.toml $(PNR_DIR)/3_place.gate
 pnr-cts: $(PNR_DIR)/4_cts.def
 pnr-route: $(PNR_DIR)/5_route.def
 pnr-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
