@@ -106,6 +106,9 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $slew_before > 0} {
   set_dont_use $hold_delay_cells
   set changed 1
 }
+if {[buffer_bare_ports] > 0} {
+  set changed 1
+}
 
 # ROUTING
 if {$changed || $markers > 0} {

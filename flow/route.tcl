@@ -17,6 +17,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_timing]
 set_dont_use $hold_delay_cells
+buffer_bare_ports
 adopt_fence_cells
 detailed_placement
 check_placement

@@ -86,6 +86,7 @@ set place_density     0.60
 set place_seed        1
 set place_slew_margin 10
 set place_cap_margin  10
+set port_buffer_cell  BUFx3_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -101,6 +101,47 @@ proc repair_design_with_enable_free {args} {
   set_case_analysis 0 $enable
 }
 
+# Every port that switches must meet a buffer, and setup repair can take the
+# one from buffer_ports off again (core_rst_n lost its own). A port whose net
+# reaches any other cell gets a buffer again, beside the port. Clock ports are
+# left to the tree, and scan_en is held by case analysis. Returns the number
+# of buffers inserted.
+proc buffer_bare_ports {} {
+  set skipped [list $::scan_enable_port]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skipped [get_name $source]
+    }
+  }
+  set inserted 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $skipped} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set cell [get_lib_cells -quiet -of_objects [get_cells [[$iterm getInst] getName]]]
+      if {$cell eq "" || ![get_property $cell is_buffer]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set core [[block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets -of_objects [get_ports $name]] \
+      -location [list [microns $x] [microns $y]] -buffer_name port_buffer -net_name port_net
+    puts "Ports: buffer inserted at $name"
+    incr inserted
+  }
+  return $inserted
+}
+
 # GEOMETRY
 proc block {} {
   return [ord::get_db_block]
