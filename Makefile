@@ -17,15 +17,40 @@ all: place
 
 help:
 	@echo "make synth | floorplan | place | equivalence | bench | xcheck | model"
-	@echo "make early | checks | ci | signoff"
+	@echo "make layout | layout-checks | early | checks | ci | signoff | own-checks"
 
 include tools/tools.mk
 -include model/model.mk
 
 # SIGN-OFF
-.PHONY: signoff-fast early ci-signoff
+# make signoff builds the block from the RTL to GDS, ECO included, runs the whole
+# sign-off and then the project's own checks of the targets that sign-off does not
+# measure. Each step runs even when an earlier one fails, and the target fails at
+# the end if any did.
+.PHONY: signoff own-checks power-ratio early ci-signoff
+signoff: synth layout
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 6 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	$(MAKE) layout-checks || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) power-ratio || status=1; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/pnr/3_place.def || status=1; \
+	exit $$status
+
+power-ratio:
+	$(SIGNOFF) run $(CONFIG) --only power --out $(BUILD)/signoff/power_full
+	$(SIGNOFF) run $(CONFIG) --only power -D power_run=+test=idle -D power_window=idle \
+	  --out $(BUILD)/signoff/power_idle
+	python3 scripts/power_ratio.py
+
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
 early: $(BUILD)/pnr/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early

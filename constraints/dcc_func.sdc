@@ -49,22 +49,22 @@ set_input_delay -clock ca_clk -min 80 [get_ports {ca_data[*] ca_cs}]
 
 # MEAN CLOCK ARRIVALS
 foreach clock {core_clk apb_clk dq0_clk dq1_clk ca_clk} {
-    set outside($clock) [at_mean_arrival $clock]
+    set port_reference($clock) [at_mean_arrival $clock]
 }
 
 # TRACE STREAM
-set_input_delay {*}$outside(core_clk) -max 445 [get_ports trace_ready]
-set_input_delay {*}$outside(core_clk) -min 0 [get_ports trace_ready]
-set_output_delay {*}$outside(core_clk) -max 445 [get_ports {trace_data[*] trace_valid}]
-set_output_delay {*}$outside(core_clk) -min 0 [get_ports {trace_data[*] trace_valid}]
+set_input_delay {*}$port_reference(core_clk) -max 445 [get_ports trace_ready]
+set_input_delay {*}$port_reference(core_clk) -min 0 [get_ports trace_ready]
+set_output_delay {*}$port_reference(core_clk) -max 445 [get_ports {trace_data[*] trace_valid}]
+set_output_delay {*}$port_reference(core_clk) -min 0 [get_ports {trace_data[*] trace_valid}]
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay {*}$outside(apb_clk) -max 4000 $apb_inputs
-set_input_delay {*}$outside(apb_clk) -min 0 $apb_inputs
-set_output_delay {*}$outside(apb_clk) -max 4000 $apb_outputs
-set_output_delay {*}$outside(apb_clk) -min 0 $apb_outputs
+set_input_delay {*}$port_reference(apb_clk) -max 4000 $apb_inputs
+set_input_delay {*}$port_reference(apb_clk) -min 0 $apb_inputs
+set_output_delay {*}$port_reference(apb_clk) -max 4000 $apb_outputs
+set_output_delay {*}$port_reference(apb_clk) -min 0 $apb_outputs
 
 # SCAN PORTS
 # Once stitched, every chain stays in one clock domain: chain 0 on dq0_clk, 1 on ca_clk, 2 on
@@ -74,10 +74,10 @@ set periods {core_clk 888.9 dq0_clk 1250 dq1_clk 1250 ca_clk 1250 apb_clk 10000}
 for {set chain 0} {$chain < 16} {incr chain} {
     set clock [lindex $chain_clocks $chain]
     set budget [expr {0.4 * [dict get $periods $clock]}]
-    set_input_delay {*}$outside($clock) -max $budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside($clock) -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside($clock) -max $budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside($clock) -min 0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$port_reference($clock) -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$port_reference($clock) -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$port_reference($clock) -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$port_reference($clock) -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # RESETS

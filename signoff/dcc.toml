@@ -50,6 +50,21 @@ what = "constant_output"
 names = ["trace_data[127]", "trace_data[126]"]
 reason = "the record types 1 and 2 leave the top two bits of the type field at 0"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "accesses are 32-bit and word aligned, so the two low address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 31 and 30"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave launches its request in the setup phase and completes in the access phase, so penable adds nothing"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
