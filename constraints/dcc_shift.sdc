@@ -93,9 +93,9 @@ set capture [get_pins {u_regs.*/D u_decoder.*/D u_table.*/D u_assembler.*/D u_ec
 set_max_delay $into_core -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
-# Core to APB: the core-down flag and the acknowledge.
-set launch [get_pins {u_apb.core_down_q*/CLK u_apb.ack_q*/CLK}]
-set capture [get_pins {u_apb.u_core_down_sync.meta_q*/D u_apb.u_ack_sync.meta_q*/D}]
+# Core to APB: the core-down flag, the acknowledge and the refusal.
+set launch [get_pins {u_apb.core_down_q*/CLK u_apb.ack_q*/CLK u_apb.refuse_q*/CLK}]
+set capture [get_pins {u_apb.u_core_down_sync.meta_q*/D u_apb.u_ack_sync.meta_q*/D u_apb.u_refuse_sync.meta_q*/D}]
 set_max_delay $from_core -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 

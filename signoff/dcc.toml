@@ -93,8 +93,8 @@ reason = "the core reset as each lane sees it, returned to the core so that read
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_q", "u_apb.core_down_q"]
-reason = "four-phase request into the core, and the core-down flag back to the APB side"
+from = ["u_apb.request_q", "u_apb.core_down_q", "u_apb.refuse_q"]
+reason = "four-phase request into the core, and the core-down flag and the refusal back to the APB side"
 
 [[crossing]]
 scheme = "synchroniser"
