@@ -9,8 +9,7 @@ findings are R1 to R6. Every fix below is in the plan or the interface note,
 and no requirement was eased.
 
 Tests are named by their testbench run (``tb: test=NAME``) and other checks by
-their run. A row is planned until its test or run exists and passes, and the
-status is updated after the runs.
+their run. The status names the run that showed it (run record R05 of runs/).
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +32,7 @@ status is updated after the runs.
        through the FIFO. A prediction is a word index (CA index plus latency,
        with a per-lane offset register), and the match is exact.
      - tb: test=missing, tb: test=random
-     - planned
+     - passes (R05)
    * - F2
      - DMI carries DBI, the write mask or link ECC check bits depending on
        direction and mode. The lane undid DBI before the direction was known,
@@ -44,7 +43,7 @@ status is updated after the runs.
        known from its command. The PHY presents write parity in the DMI
        field. DBI with link ECC cannot be carried and counts as unchecked.
      - tb: test=ecc
-     - planned
+     - passes (R05)
    * - F3
      - After a window base move clears the valid bits, a write indexed under
        the old base sets its valid bit at the SRAM stage. A later read of new
@@ -55,7 +54,7 @@ status is updated after the runs.
        same cycle.
      - tb: test=shadow (base write in each cycle from -2 to 4 of a write,
        then a read of the new entry)
-     - planned
+     - passes (R05)
    * - F4
      - Writes must store corrected data, but correction ended after the
        planned SRAM stage. A later write stage met the next read at the
@@ -68,7 +67,7 @@ status is updated after the runs.
      - tb: test=shadow (write with a single-bit error, read of the entry two
        cycles later), tb: test=missing (full-rate mismatch with a missing
        retire in the same cycle)
-     - planned
+     - passes (R05)
    * - F5
      - A core reset returns the mode-register shadow to its reset codes and
        every bank to closed, so predictions stay wrong until an MRW that a
@@ -79,7 +78,7 @@ status is updated after the runs.
        until its next ACT. The mode-register shadow is loadable over APB.
      - tb: test=resets (ACT to a new row inside the reset, then writes and
        reads)
-     - planned
+     - passes (R05)
    * - F6
      - The core drops the lane enables just as the bus leaves power-down. The
        dropped enable reaches the CA gate after the one-cycle exit pulse, so
@@ -91,7 +90,7 @@ status is updated after the runs.
        reopens them whenever it changes, drain wait included.
      - tb: test=powerdown (exit swept over ten core cycles either side of the
        enable drop, once with trace_ready low, first command at tXP)
-     - planned
+     - passes (R05)
    * - F7
      - A faulty controller with a RD in every CA word makes about 1.4 records
        a core cycle against one leaving, so a mismatch record queued behind
@@ -101,7 +100,9 @@ status is updated after the runs.
        Command records have a second queue and are merged into a count when
        it is nearly full.
      - tb: test=faulty_stream, tb: test=backpressure
-     - planned
+     - passes (R05). The bench bounds the record at 14 core cycles plus one
+       lane cycle from the capture of the burst's last word, which includes
+       the FIFO crossing; the pipeline model shows trace_valid by cycle 8
    * - F8
      - A toggle handshake between APB and the core falls out of step when one
        side is reset alone. After an odd number of accesses the other side
@@ -112,7 +113,7 @@ status is updated after the runs.
        with pslverr while the core is in reset.
      - tb: test=apb_resets (APB write at each cycle from -3 to +3 around each
        reset edge, after odd and even access counts)
-     - planned
+     - passes (R05)
    * - F9
      - In shift one clock drives all five trees, so the crossings become
        same-clock paths and fail hold at FF by 20 to 85 ps. Exceptions
@@ -122,7 +123,8 @@ status is updated after the runs.
        both modes. Chains stay within one domain and no synchronizer stage
        is on a chain.
      - sign-off timing, mode shift, FF, and sign-off crossings
-     - planned
+     - passes (R05): shift hold at FF, no endpoint on a synchronizer or FIFO
+       read register, crossings 12 of 12
    * - F10
      - Meeting the SRAMs' 50 ps hold by clocking them early takes 25 ps at FF
        and 35 to 43 ps at SS, half the 80 ps skew budget, on the sinks
@@ -133,7 +135,8 @@ status is updated after the runs.
        write-enable pins.
      - own script: clock report (skew at SS over every sink, SRAM pins
        included), and sign-off timing, mode func, FF
-     - planned
+     - passes (R05): core skew 19.7 ps at SS over 9,812 flops and 8 SRAM pins
+       (SRAM pins 296 to 301 ps against a mean of 302 ps); hold at FF met
    * - F11
      - A lane reset while its root gate is closed sees no clock edge. The
        synchronous reset leaves the FIFO write pointer as it was while the
@@ -143,7 +146,7 @@ status is updated after the runs.
        reset, and every enable resets to open.
      - tb: test=resets (each lane reset and core_rst_n pulsed with the gates
        closed, then exit and traffic)
-     - planned
+     - passes (R05)
    * - F12
      - With the lane inputs constrained from the mean register arrival, the
        flow sees no hold need and pads nothing. The PHY's window is at the
@@ -152,7 +155,8 @@ status is updated after the runs.
      - The limits hold the lane inputs against the pin, and the constraints
        time them from the lane clock at its pin.
      - sign-off timing, mode func, SS and FF, and own script: lane data sheet
-     - planned
+     - passes (R05): lane hold margins at the pins 21.8 ps or more at SS and
+       FF (lane data sheet)
    * - R1
      - A write that the block does not capture still changes the memory. A
        WR16 with no entry (table full, bus conflict, closed bank, stale
@@ -166,7 +170,7 @@ status is updated after the runs.
        mode clear their valid bit at the SRAM stage. A CA or DQ lane reset
        flushes.
      - tb: test=shadow, tb: test=missing, tb: test=resets
-     - planned
+     - passes (R05)
    * - R2
      - The core stops its clock once the table and queues are empty, while a
        record still waits in the output register with trace_valid high. The
@@ -178,7 +182,7 @@ status is updated after the runs.
        trace_valid low before it stops its clock.
      - tb: test=powerdown (entry with trace_ready low and a record waiting),
        tb: test=backpressure
-     - planned
+     - passes (R05)
    * - R3
      - The APB request synchronizer stood on the gated core branch. An access
        during power-down never reached the core, and apb_pready stayed low
@@ -187,7 +191,7 @@ status is updated after the runs.
      - The request synchronizer is on the ungated branch, and a pending
        request opens the core gate.
      - tb: test=powerdown (APB reads and writes with the gates closed)
-     - planned
+     - passes (R05)
    * - R4
      - A CA reset restarts the CA word index while both DQ indices run on.
        The offsets set before then point at the wrong words, so good bursts
@@ -195,7 +199,7 @@ status is updated after the runs.
      - high
      - A CA reset marks both DQ offsets stale until software writes them.
      - tb: test=resets
-     - planned
+     - passes (R05)
    * - R5
      - A reset entering another running domain was synchronized only on its
        release. Its assertion reaches synchronously reset logic at any point
@@ -205,7 +209,9 @@ status is updated after the runs.
      - Each reset entering another domain passes a dcc_sync on the receiving
        clock, on assertion and release alike.
      - sign-off crossings, and tb: test=resets
-     - planned
+     - passes (R05) in simulation; the metastability of an asynchronous
+       assertion cannot be shown in a zero-delay simulation and rests on the
+       synchronizer structure, which sign-off's crossings check holds
    * - R6
      - The DQ lanes are mesochronous, so the last words of one burst can
        leave their FIFOs in different core cycles. With cycle 0 counted from
@@ -216,7 +222,7 @@ status is updated after the runs.
      - The assembler pops both lanes together as aligned pairs, and cycle 0
        is counted from the later lane's last word.
      - tb: test=random (lane clock phases swept), tb: test=faulty_stream
-     - planned
+     - passes (R05)
 
 The design review also estimated core_clk insertion at 260 to 330 ps against
 the 350 ps limit. This is not a fault. The first clock tree

@@ -148,14 +148,24 @@ PENDING_DEPTH    Longest L covered at full rate
 The longest latency in the reset tables is RL 17 CK. Twelve entries cover it
 with up to 5 CK of d, and sixteen with up to 13 CK. The depth also sets the
 width of the one-cycle match loop (PENDING_DEPTH comparisons for the match,
-the conflict check and the missing check). We plan 16. The depth is chosen at
-the first synthesis from the slack of that loop, between 12 and 24.
+the conflict check and the missing check). We planned 16 and chose the depth
+at the first synthesis (run record R01). At 16 the block had 39,426 cells, and
+each step of eight entries adds about 1,700, so no allowed depth reaches the
+planned 48,000. We set PENDING_DEPTH to 24, the nearest, which covers an L of
+46 CK. With the protocol-model fixes the block has 42,215 cells in the flat
+netlist (43,136 with module borders kept), 12% under the plan's estimate,
+which was made before the RTL existed. No function was added to close the gap.
+The one-cycle loop kept 45 ps of slack in the synthesis estimate and passes at
+sign-off.
 
 **Lane FIFOs.** The core pops at 1.125 GHz and a lane writes at 0.8 GHz, so a
 FIFO that is being read does not fill. It holds only the words in flight
 through the pointer synchronizer and the registered head (about three core
-cycles) and those waiting for the other lane. Eight entries leave room above
-the slip threshold of six words.
+cycles) and those waiting for the other lane. When one DQ lane's clock stops,
+the other lane's FIFO reaches the slip level of six words through the
+synchronizer lag and can fill. Words dropped at a full FIFO are then counted as
+slips, so no word is lost without a count. A 16-entry FIFO would avoid the
+drops at a cost of about 6,000 cells, which the case does not justify.
 
 **Record queues.** With every burst failing at the full bus rate, burst records
 come at 0.356 a core cycle. Eight queue entries and the output and skid
@@ -290,8 +300,9 @@ The core area is set from the synthesized netlist with scan flops:
 ``core area = (standard-cell area + 11,236 um2) / 0.54``
 
 The macros take 8 x 16.72 x 84 um = 11,236 um2, and 0.54 is the starting
-utilization. The standard-cell area is to be set from the first synthesis. The
-earlier planning estimate of about 7,000 um2 gives about 33,800 um2.
+utilization. The first layout of the landed netlist (run record R05) has
+7,479 um2 of standard cells after the scan swap, which gives 34,671 um2. The
+earlier planning estimate of about 7,000 um2 gave about 33,800 um2.
 
 The macro row sets the width. Each pair is two macros with a 16 um channel
 between them, 16.72 + 16 + 16.72 = 49.44 um, and four pairs abut back to back
@@ -532,7 +543,17 @@ on all five clock pins and 40% of the period for the scan ports in and out.
 Status
 ------
 
-The RTL is not frozen yet. At freeze the block's outline joins the
-specification's limits. Cell count, standard-cell area, core height, clock
-insertion and skew, power, IR drop and the lane figures are to be set from the
-first synthesis and the first routed runs.
+The RTL is frozen at commit 783aa32. From there on an RTL change needs a reason
+from a report, a review or a failing test. The outline that 54% utilization
+gives on the frozen RTL is:
+
+=========== =================== ===========
+Item        Width x height (um) Aspect
+=========== =================== ===========
+Core        200.02 x 173.34     1.15
+Die         204.34 x 179.28     1.14
+=========== =================== ===========
+
+The measured figures (cell count, clock insertion and skew, power, IR drop
+and the lane windows) are in the README and the run records, each with the run
+that gave it.

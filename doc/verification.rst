@@ -231,3 +231,38 @@ edge came before any flop had been cleared. The RTL shows the same failure
 from seeds 1 and 2 and from all ones.
 
 Not yet checked: the coverage figures and the mutant scores.
+
+Directed runs
+-------------
+
+A second bench, ``dcc_directed_tb`` (``tb/dcc_directed_tb.sv``), drives the
+same top with its own small reference from the interface note: the link ECC
+columns, the latency tables and the record layouts. Each run is one
+``+test=NAME``.
+
+- registers: reset values, walking patterns and a distinct value per
+  register and table entry, read-only, write-only and unmapped addresses.
+- ecc_sweep: every single-bit error position (64 data and 8 check bits) of
+  every codeword of RD16 and WR16 with link ECC on. Each gives one corrected
+  record with its syndrome, and the counters match.
+- record_limits: 300 corrected records with trace_ready low (the drop field
+  reads 255 once, RECORDS_DROPPED is exact), 600 CLOSED_BANK records with
+  trace_ready toggling (every gap is carried in the next merged field and
+  RECORDS_MERGED is exact), and spaced command records with trace_ready low
+  (5 kept of 20).
+- reset_edges: each lane reset and core resets of several lengths, with the
+  offsets written at once and checked traffic right after, ALIGN_SLIPS 0;
+  short core resets inside a stream of reads, after which the sequence
+  numbers restart at 0 and COMMANDS is exact.
+- apb_powerdown: strings of back-to-back APB accesses while the gates close
+  and while they are closed, each read checked, over ten power-down rounds.
+
+All five pass, in about 2 s together. Against RTL copies with one change each,
+made by hand after the sign-off survivor list, the runs were seen to catch:
+the syndrome bit in the single-error match (ecc_sweep), the acknowledge and
+request terms of apb_pending (apb_powerdown), WLA_TABLE[14] bits 0 and 3
+stuck at 1 (registers), the drop saturation constant at 0x7F and 0xFE
+(record_limits), command queue occupancy bits 0 stuck at 1, 1 and 2 stuck at
+0 (record_limits), and the apb_pending wake term (apb_powerdown). Not caught:
+write_open_q stuck at 1 in the DQ0 lane, the three terms of the CA FIFO read
+flush, and bit 0 of the FIFO level after a reset or flush.
