@@ -266,3 +266,6 @@ stuck at 1 (registers), the drop saturation constant at 0x7F and 0xFE
 0 (record_limits), and the apb_pending wake term (apb_powerdown). Not caught:
 write_open_q stuck at 1 in the DQ0 lane, the three terms of the CA FIFO read
 flush, and bit 0 of the FIFO level after a reset or flush.
+
+ecc_sweep also reads back 64 window entries, each codeword with an error at every data
+position once, compared with mismatch 0; an RTL copy leaving any one position uncorrected fails.

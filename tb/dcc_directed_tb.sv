@@ -354,6 +354,57 @@ module dcc_directed_tb;
     return c;
   endfunction
 
+  // A burst of the given data; flip[k] selects a bit (0 to 71) of codeword k, or none.
+  // Returns its CA cycle.
+  function automatic longint burst_of(logic [3:0] op, logic [3:0] bank, logic [5:0] col,
+                                      logic [63:0] data [4], int flip [4]);
+    longint      c;
+    int          lat;
+    logic [63:0] d [4];
+    logic [7:0]  dmi [4];
+    c = take_ca(2);
+    put_command(c, {col, bank, op});
+    lat = latency(op);
+    for (int k = 0; k < 4; k++) begin
+      d[k] = data[k];
+      dmi[k] = check_bits(data[k]);
+      if (flip[k] >= 64)
+        dmi[k][flip[k] - 64] = ~dmi[k][flip[k] - 64];
+      else if (flip[k] >= 0)
+        d[k][flip[k]] = ~d[k][flip[k]];
+    end
+    for (int w = 0; w < 2; w++) begin
+      dq_plan[0][c + lat + dq_delay[0] + w] = {d[w], dmi[w]};
+      dq_plan[1][c + lat + dq_delay[1] + w] = {d[2 + w], dmi[2 + w]};
+    end
+    return c;
+  endfunction
+
+  // Expected record of a window burst with every codeword corrected at flip[k]:
+  // a read is compared and must not mismatch.
+  function automatic void expect_window(logic [3:0] op, logic [3:0] bank, logic [5:0] col,
+                                        longint c, int flip [4]);
+    expect_t e;
+    e.value = '0;
+    e.value[127:124] = 4'd1;
+    e.value[112] = 1'b1;
+    e.value[111:110] = (op == OP_RD) ? 2'd1 : 2'd2;
+    e.value[109:106] = bank;
+    e.value[105:88] = bank_row[bank];
+    e.value[87:82] = col;
+    e.value[73:64] = 10'(col);
+    e.value[63] = (op == OP_RD);
+    e.value[50:47] = 4'hF;
+    for (int k = 0; k < 4; k++)
+      e.value[8 * k + 15 +: 8] = column[flip[k]];
+    e.value[14:0] = 15'(seq);
+    e.mask = '1;
+    e.mask[81:74] = '0;
+    e.raw_index = c - lane_base[0] + latency(op);
+    e.index_lsb = 74;
+    want.push_back(e);
+  endfunction
+
   // Expected record of a burst with one corrected codeword.
   function automatic void expect_corrected(logic [3:0] op, logic [3:0] bank, logic [5:0] col,
                                            longint c, int k, int pos, int drop = 0, bit drop_free = 0);
@@ -626,6 +677,53 @@ module dcc_directed_tb;
     counter_expect(C_CORRECTED, 2 * 288);
     counter_expect(C_UNCORRECTABLE, 0);
     counter_expect(C_MISSING, 0);
+    counter_expect(C_SLIPS, 0);
+    counter_expect(C_DROPPED, 0);
+    ecc_window_sweep();
+  endtask
+
+  // Corrected data seen through the window compare: 64 WR16 fill entries 0 to
+  // 63, each codeword with a single data-bit error, then 64 RD16 read them back
+  // with an error at another position. Over the reads, each codeword k has its
+  // error at every data position once; a miscorrection of the write or the
+  // read gives a mismatch.
+  task automatic ecc_window_sweep();
+    localparam logic [3:0] BANK = 4'd9;
+    localparam logic [17:0] ROW = 18'h1_3B6D;
+    logic [63:0] data [64][4];
+    int          flip [4];
+    longint      c;
+    reg_write(A_COUNTER_CLEAR, 32'h1);
+    reg_write(A_WIN_BASE, {4'd0, ROW, BANK, 6'd0});
+    reg_write(A_CTRL, 32'h07);
+    activate(BANK, ROW);
+    void'(take_ca(8));
+    for (int col = 0; col < 64; col++) begin
+      for (int k = 0; k < 4; k++) begin
+        data[col][k] = {$urandom(), $urandom()};
+        flip[k] = (col + 16 * k + 32) % 64;
+      end
+      c = burst_of(OP_WR, BANK, 6'(col), data[col], flip);
+      expect_window(OP_WR, BANK, 6'(col), c, flip);
+      seq++;
+    end
+    void'(take_ca(8));
+    for (int col = 0; col < 64; col++) begin
+      for (int k = 0; k < 4; k++)
+        flip[k] = (col + 16 * k) % 64;
+      c = burst_of(OP_RD, BANK, 6'(col), data[col], flip);
+      expect_window(OP_RD, BANK, 6'(col), c, flip);
+      seq++;
+    end
+    check_records();
+    counter_expect(C_COMMANDS, 128);
+    counter_expect(C_CHECKED, 128);
+    counter_expect(C_UNCHECKED, 0);
+    counter_expect(C_MISMATCHES, 0);
+    counter_expect(C_CORRECTED, 512);
+    counter_expect(C_UNCORRECTABLE, 0);
+    counter_expect(C_MISSING, 0);
+    counter_expect(C_NOT_COMPARED, 0);
     counter_expect(C_SLIPS, 0);
     counter_expect(C_DROPPED, 0);
   endtask
