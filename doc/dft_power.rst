@@ -7,14 +7,14 @@ Scan chains
 The block has 16 scan chains. Plain flops are swapped for ASAP7 SDFH scan flops after the
 floorplan, and the layout stitches them by location after global placement. Every chain stays
 inside one clock domain. The synchronizer stages of the FIFO pointers, the resets and the gate
-enables are not on any chain (90 flops in layout 437aa45a). The SDFH cell has only a QN
+enables are not on any chain (89 flops in layout 15a819ef, the layout of run R05). The SDFH cell has only a QN
 output, so a bit is inverted at every flop it passes.
 
 In shift mode ``scan_en`` is high and one tester clock (10 ns) drives all five clock pins. The
 clock gates take ``scan_en`` as their test enable, so every branch of the clock tree runs.
 
 Layouts are named here by the start of the SHA-256 of their ``6_final.def``. The chains of
-layout 437aa45a:
+layout 15a819ef (run R05):
 
 ===== ========== =====
 Chain Domain     Flops
@@ -25,17 +25,17 @@ Chain Domain     Flops
 3     apb_clk    76
 4     core_clk   813
 5     core_clk   813
-6     core_clk   813
-7     core_clk   814
+6     core_clk   814
+7     core_clk   813
 8     core_clk   813
-9     core_clk   813
+9     core_clk   814
 10    core_clk   813
-11    core_clk   814
-12    core_clk   813
+11    core_clk   813
+12    core_clk   814
 13    core_clk   813
 14    core_clk   813
 15    core_clk   814
-Total            11551
+Total            11552
 ===== ========== =====
 
 Chain lengths change with the netlist. ``build/pnr/scan_chains.txt`` lists the flops of each
@@ -71,7 +71,7 @@ generator stops before any simulation.
 netlist after placement. ``make scan-sim-bad`` exchanges the scan inputs of flop 100 of chain 4
 and flop 200 of chain 5 in a copy of the netlist, and passes only if the bench then fails.
 
-Results on layout 437aa45a:
+Results on layout 437aa45a, an earlier layout of the same RTL:
 
 ======================== ========================= ============================================
 Run                      Netlist                   Result
@@ -81,6 +81,9 @@ Run                      Netlist                   Result
 ``scan-sim``             ``3_place.v``             SCAN PASS, 3025 output bits checked
 ``scan-sim-bad``         ``6_final.v``, swapped    SCAN FAIL on chains 4 and 5
 ======================== ========================= ============================================
+
+On layout 15a819ef (run R05) ``scan-sim`` on ``6_final.v`` gives
+``SCAN PASS 16 chains, 11552 flops, 3024 output bits checked``.
 
 The failing run finds the break where it was made::
 
@@ -126,27 +129,23 @@ record different inputs.
 Results
 ~~~~~~~
 
-========= ========= ================= =========== =========== ==============
-Layout    Run       Power check       Total (mW)  SRAMs (mW)  Cells (mW)
-========= ========= ================= =========== =========== ==============
-eae51544  Full load pass              74.509      49.357      25.152
-eae51544  Idle      pass              25.492      25.031      0.461
-437aa45a  Full load fail (bench)      \-          \-          \-
-437aa45a  Idle      pass              25.496      25.031      0.465
-========= ========= ================= =========== =========== ==============
+On layout 15a819ef (run R05), with nothing changed in the tree between the two runs
+(``make power-ratio``):
 
-On layout eae51544 idle is 1.8% of full load. Both runs exported the same DEF, but the tree
-changed while they ran, and their reports record different hashes of the DEF, the synthesized
-netlist, two RTL files and both SDCs. ``power_ratio.py`` therefore refuses the pair::
+========= ================= =========== =========== ==============
+Run       Power check       Total (mW)  SRAMs (mW)  Cells (mW)
+========= ================= =========== =========== ==============
+Full load pass              76.331      49.354      26.977
+Idle      pass              25.490      25.031      0.459
+========= ================= =========== =========== ==============
 
-    full     25.152 mW standard cells (74.509 mW total, 49.357 mW macros)
-    idle      0.461 mW standard cells (25.492 mW total, 25.031 mW macros)
-    POWER RATIO FAIL: the runs differ in build/pnr/6_final.def, build/synth/dcc_synth.v, ...
+::
 
-On layout 437aa45a the workload fails on the final netlist, so the check gives no figure::
+    full     26.977 mW standard cells (76.331 mW total, 49.354 mW macros)
+    idle      0.459 mW standard cells (25.490 mW total, 25.031 mW macros)
+    POWER RATIO PASS: idle is 1.7% of full load (limit 15%)
 
-    BENCH FAIL unexpected record: command code 7 op 4 bank 8 row 0x155 col 50 index 44 merged 0
-    seq 5 drop 0, after: [735464]
-
-An earlier layout failed the workload with the same kind of record. The ratio stays open until
-both runs pass on one layout in an unchanged tree and the script passes on their reports.
+The SRAM figures rest on the specification's assumption of 3 mW for each macro under load,
+because the macro's views are typical-only, so they are estimates. Earlier layouts gave 1.8%
+on a pair of runs whose inputs differed, which the script refused, and no figure where the
+workload failed on the netlist of an older testbench.

@@ -133,8 +133,8 @@ SPEF           Extracted parasitics at each corner
 SDC            Constraints of the modes func and shift
 ============== ==================================================
 
-Block area, pin positions and the Liberty figures come from the routed run and
-are not given here yet.
+The routed block of run R05 measures 204.34 x 179.28 um. Pin positions are in
+its DEF. The Liberty and LEF views are not generated yet.
 
 Lane timing data sheet
 ----------------------
@@ -148,17 +148,18 @@ pin, L the clock insertion from the lane clock pin, and s and h the flop's
 setup and hold. The PHY's window offers 750 ps of setup (1,250 - 500) and
 80 ps of hold.
 
-No figure is measured yet. The table is filled from the routed block by the
-lane data sheet script.
+The figures below come from the routed block of run R05, in ps. The full
+table by pin is in the lane data sheet note, which the lane data sheet script
+writes (``make layout-checks``).
 
 ======== ======= ================ ================ ================
 Lane     Corner  Setup required   Hold required    Margin (setup,
                                                    hold)
 ======== ======= ================ ================ ================
-dq0      SS      to come          to come          to come
-dq0      FF      to come          to come          to come
-ca       SS      to come          to come          to come
-ca       FF      to come          to come          to come
-dq1      SS      to come          to come          to come
-dq1      FF      to come          to come          to come
+dq0      SS      103.7            42.7             646.3, 37.3
+dq0      FF      50.6             38.1             699.4, 41.9
+ca       SS      76.9             58.5             673.1, 21.5
+ca       FF      39.5             47.1             710.5, 32.9
+dq1      SS      100.3            45.8             649.7, 34.2
+dq1      FF      49.3             42.1             700.7, 37.9
 ======== ======= ================ ================ ================

@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst over the clocks
+at SS for setup and over both modes and corners for hold, as the stage or
+sign-off reports it. Overflow is the global router's, DRC the router's
+violations or the deck's markers, and area the standard-cell area without
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 18 10 8 10 10 8 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01
+     - 7a474d2
+     - synthesis, depth 16
+     - +48 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 6,604 at depth 24
+   * - R02
+     - 998f6b2
+     - placement
+     - +44.4
+     - 0
+     - n/a
+     - 0.092 density, 26 edges
+     - n/a
+     - 6,885 to 7,198
+   * - R03
+     - 1434815
+     - route, sign-off timing only
+     - +43.1
+     - 0
+     - -5.5 (shift, FF)
+     - 0
+     - 0
+     - not recorded
+   * - R04
+     - f0d5d83
+     - route, first whole sign-off
+     - +66.6
+     - 0
+     - +2.3 (shift, FF)
+     - 0
+     - 0 (deck)
+     - 7,931
+   * - R05
+     - b64aba7
+     - route, whole sign-off
+     - +52.2
+     - 0
+     - +2.0 (shift, FF)
+     - 0
+     - 0 (deck)
+     - 7,893
+
+Records:
+
+- ``r01_trial_synthesis.rst``: cells per unit and the table depth
+- ``r02_first_placement.rst``: the floorplan's figures and placed timing
+- ``r03_first_route.rst``: shift-mode hold and scan-enable slew
+- ``r04_first_signoff.rst``: the first whole sign-off, by class
+- ``r05_signoff.rst``: the sign-off of the landed design
