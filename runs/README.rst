@@ -66,10 +66,21 @@ macros.
      - 0 (deck)
      - 7,893
 
+   * - R06
+     - b3bbcc7
+     - whole sign-off, SIGNOFF PASS
+     - +52.2
+     - 0
+     - +2.0 (shift, FF)
+     - 0
+     - 0 (deck)
+     - 7,893
+
 Records:
 
 - ``r01_trial_synthesis.rst``: cells per unit and the table depth
 - ``r02_first_placement.rst``: the floorplan's figures and placed timing
 - ``r03_first_route.rst``: shift-mode hold and scan-enable slew
 - ``r04_first_signoff.rst``: the first whole sign-off, by class
-- ``r05_signoff.rst``: the sign-off of the landed design
+- ``r05_signoff.rst``: the sign-off of the frozen RTL's layout
+- ``r06_signoff_pass.rst``: the same layout with the directed bench, SIGNOFF PASS

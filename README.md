@@ -12,13 +12,13 @@ hardened level, `dcc`.
 
 ## Status
 
-The RTL is frozen at commit 783aa32. The block is **not signed off**: the
-whole sign-off has not yet been run by `make signoff` from a clean checkout.
-On the layout of commit b64aba7, run R05 passed every check of the sign-off
-command but mutants (21 of 30 caught by the main testbench); with the directed
-testbench added since, the mutant check passes (26 of 30). The project's own
-checks below pass on the same layout. Open items stand in `signoff/pending`,
-and the runs are in [runs/](runs/README.rst).
+The RTL is frozen at commit 783aa32. Run R06, the whole sign-off of the layout
+of commit b64aba7 with the testbenches of commit b3bbcc7, ends in
+**SIGNOFF PASS** (28 checks passed, the rest not applicable), and the
+project's own checks below pass on the same layout. The block is still **not
+declared signed off**, because that run used the build folder of those commits
+and `make signoff` has not yet been run from a clean checkout. Open items stand
+below and in `signoff/pending`, and the runs are in [runs/](runs/README.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,8 +61,10 @@ changes.
 
 - The hand-off views built so far are the GDS, the routed netlist, the SPEF of the
   clock report and the constraints; the block's LEF and Liberty are not built yet.
-- The whole sign-off has not been run from a clean checkout.
-- Four mutants survive both benches (listed in run record R05).
+- The whole sign-off has not been run by `make signoff` from a clean checkout.
+- Four of the 30 drawn mutants survive both benches (listed in run record R05); the
+  check passes at 26 of 30, and 70% of them are caught by the main bench alone, which
+  is what a release would count.
 - The command map and the link ECC matrix are the block's own; their agreement
   with the LPDDR5 standard's tables could not be checked here. The latency
   tables reset to values meant to match the standard, and software loads them.
