@@ -54,7 +54,7 @@ the CA read flush, a FIFO level after a flush, a register table bit, the
 drop-count limit, a command queue count and one data position of the ECC
 correction. A directed bench of the same top (tb/dcc_directed_tb.sv) was
 written for them. With it, a run of the bench and mutant checks alone caught
-26 of 30 over all modules and 15 of 20 in control logic, and the check
+26 of 30 over all modules and 16 of 20 in control logic, and the check
 passed. Four survivors stand: u_dq0.write_open_q stuck at 1, the handshake
 term of u_apb.apb_pending, a term of the CA FIFO read flush after a core
 reset, and bit 0 of a FIFO level after a flush. No test written from the
