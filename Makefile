@@ -17,7 +17,7 @@ all: place
 
 help:
 	@echo "make synth | floorplan | place | equivalence | bench | xcheck | model"
-	@echo "make layout | layout-checks | early | checks | ci | signoff | own-checks"
+	@echo "make layout | layout-checks | handoff | early | checks | ci | signoff | own-checks"
 
 include tools/tools.mk
 -include model/model.mk
@@ -25,13 +25,14 @@ include tools/tools.mk
 # SIGN-OFF
 # make signoff builds the block from the RTL to GDS, ECO included, runs the whole
 # sign-off and then the project's own checks of the targets that sign-off does not
-# measure. Each step runs even when an earlier one fails, and the target fails at
-# the end if any did.
+# measure, and writes the hand-off views. Each step runs even when an earlier one
+# fails, and the target fails at the end if any did.
 .PHONY: signoff own-checks power-ratio early ci-signoff
 signoff: synth layout
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 6 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 own-checks:

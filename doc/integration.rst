@@ -120,21 +120,43 @@ M9 comes out of the same budget, and the two levels must divide it.
 Views
 -----
 
-The Makefile builds the hand-off views from the routed block.
+``make handoff`` builds the hand-off views from the routed block into
+``build/handoff``. The target ``make signoff`` builds them too.
 
 ============== ==================================================
 View           Content
 ============== ==================================================
-GDS            Layout, standard cells and SRAMs merged
-LEF            Abstract with pins, obstructions and supply pins
-Liberty        Timing views at SS, TT and FF, one corner each
-Netlist        Routed gate netlist with scan stitched
-SPEF           Extracted parasitics at each corner
+GDS            Layout, standard cells and SRAMs merged (``dcc.gds``)
+LEF            Abstract with pins, supply pins on M9 and every
+               layer in use blocked over the die (``dcc.lef``)
+Liberty        Timing views at SS, TT and FF (``dcc_SS.lib`` and
+               the others), functional mode
+Netlist        Routed gate netlist with scan stitched, without
+               taps and fill (``dcc.v``)
+SPEF           Parasitics extracted with the kit's rules (``dcc.spef``)
 SDC            Constraints of the modes func and shift
 ============== ==================================================
 
+Each Liberty view is written in a timing session with only its own corner's
+libraries loaded. With the slow and fast libraries in one session, the fast
+view takes the slow clock-to-output delays and hides hold misses at the top.
+The views are timed from the functional constraints without the input
+driving cell, because its delay would otherwise count into every arc. Clocks
+are propagated through the built trees, so the arcs include the insertion
+delay. The kit's extraction rules hold one model, so one SPEF serves all
+corners. The view writer leaves out path exceptions with ``-through`` or
+``-to``. In this block those cover only crossings between registers inside
+it, which no arc of a view holds, and the reset ports' exceptions are kept.
+
+A check of the views (``scripts/check_views.py``) compares the abstract's
+size and pins with the final DEF and requires every output's clock-to-output
+delay to fall from SS to TT to FF. On the routed block of run R05 the views
+have 415 pins and 177 timed outputs, and the longest clock-to-output delay is
+510.4 ps at SS, 354.9 ps at TT and 266.8 ps at FF. Given the SS view in place
+of the FF view, the check fails.
+
 The routed block of run R05 measures 204.34 x 179.28 um. Pin positions are in
-its DEF. The Liberty and LEF views are not generated yet.
+its DEF.
 
 Lane timing data sheet
 ----------------------
