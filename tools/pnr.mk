@@ -126,3 +126,33 @@ pnr-force:
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.gds $(PNR_DIR)/*.stamp $(PNR_DIR)/logs
+
+# HAND-OFF VIEWS
+# The abstract, netlist and parasitics come from one session, and each Liberty
+# view from a session of its own with only its corner loaded.
+HANDOFF_DIR   ?= build/handoff
+HANDOFF_VIEWS := SS TT FF
+HANDOFF_RUN    = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(LAYPNR) -threads $(PNR_THREADS) \
+  -no_splash -exit -log $(HANDOFF_DIR)/logs/$(1).log flow/handoff.tcl >/dev/null || \
+  { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
+
+.PHONY: handoff
+$(HANDOFF_DIR)/views.stamp: $(PNR_LIBRARY) flow/handoff.tcl scripts/check_views.py \
+  $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_SDC) $(PNR_SHIFT_SDC) pnr-force
+	@mkdir -p $(HANDOFF_DIR)
+	@{ $(LAYPNR) -version; sha256sum $(filter-out pnr-force,$^); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/views.stamp
+	@rm -f $@
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "hand-off: views"
+	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/dcc.gds
+	cp $(PNR_SDC) $(PNR_SHIFT_SDC) $(HANDOFF_DIR)/
+	grep -v '^set_driving_cell' $(PNR_SDC) >$(HANDOFF_DIR)/view.sdc
+	@$(call HANDOFF_RUN,abstract)
+	@$(foreach view,$(HANDOFF_VIEWS),$(call HANDOFF_RUN,$(view));)
+	python3 scripts/check_views.py $(HANDOFF_DIR) $(PNR_DIR)/6_final.def
+	@touch $@
+
+handoff: $(HANDOFF_DIR)/views.done
