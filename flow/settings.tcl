@@ -131,6 +131,7 @@ set cell_gds_files [list \
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 
 # ECO
-# Sign-off read hold about 2 ps below the flow's own extraction, so the last
-# repair keeps a few ps in hand.
-set eco_hold_margin 5
+# Sign-off read hold 1 to 3 ps below the flow's own extraction, and a top's
+# flat timing reads hold inside a block a few ps worse than the block alone.
+# The last repair therefore keeps 10 ps in hand in both modes.
+set eco_hold_margin 10
