@@ -44,6 +44,8 @@ Runs
 
 Each run is one plusargs entry, ``+test=NAME``. A run passes when its last
 line is BENCH PASS. Every run ends with a check of all counters and STATUS.
+The sign-off takes at most twelve runs, so the directed steps (see Directed
+steps) run inside the runs of their subject.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +66,8 @@ line is BENCH PASS. Every run ends with a check of all counters and STATUS.
    * - resets
      - Each lane reset and the core reset mid-traffic, an ACT lost in a CA
        and a core reset, every reset with the clock gates closed, APB reset
-       with an access right after it.
+       with an access right after it. All counters and STATUS are checked
+       there, then reset_edges and short_core_resets.
      - F5, F11, R1, R4, R5
    * - apb_resets
      - APB writes from 3 cycles before to 3 after each APB and core reset
@@ -72,7 +75,8 @@ line is BENCH PASS. Every run ends with a check of all counters and STATUS.
      - F8
    * - ecc
      - Every DBI and link ECC mode, single and double errors in data and
-       check bits, masked writes, record_corrected on and off.
+       check bits, masked writes, record_corrected on and off, then
+       ecc_sweep.
      - F2
    * - shadow
      - Write then read at 2 to 8 CK, base moves, flushes and shadow_en
@@ -92,17 +96,18 @@ line is BENCH PASS. Every run ends with a check of all counters and STATUS.
        bound.
      - F7, R6
    * - backpressure
-     - The faulty stream with trace_ready low and random, drops and merges.
+     - The faulty stream with trace_ready low and random, drops and merges,
+       then record_limits.
      - F7, R2
    * - powerdown
      - Exit swept 1 to 30 CK after entry, with a read in flight, with
        trace_ready low and a record waiting, APB access with the gates
-       closed.
+       closed, then lane_stop, dq_restart and apb_powerdown.
      - F6, R2, R3
    * - modes
-     - Latencies by MRW and by table load, a core reset with the MR shadow
-       and tables restored over APB, spacing checks, command records,
-       check_disabled_write.
+     - registers first, then latencies by MRW and by table load, a core
+       reset with the MR shadow and tables restored over APB, spacing checks,
+       command records, check_disabled_write.
      - F5
 
 F9, F10 and F12 are timing findings and are covered by sign-off timing and
@@ -138,11 +143,87 @@ range there: the model's slips during the access may be missing, and each
 other word queued or captured during it may be a slip. Outside those accesses
 the model's count is exact to 4 words (the pointer synchronizers).
 
+Directed steps
+--------------
+
+registers, ecc_sweep, record_limits, reset_edges and apb_powerdown were
+first written as a second bench of the same top (``dcc_directed_tb``);
+short_core_resets, lane_stop and dq_restart are new. All now live in
+``dcc_tb`` as tasks of its class, on its lane drivers, APB process and
+model, and run inside the runs named in brackets. Each also runs alone after
+the start-up as ``+test=NAME``, which the sign-off does not list. The model
+checks every record that they cause, and each step adds exact checks of its
+own: register values, the rise of each counter over the step, and the
+records kept in order where the model leaves a field free (drop and merge
+counts).
+
+- registers (modes, first): a core reset, then every register's reset
+  value; all zeros, all ones, 0x55555555 and 0xAAAAAAAA through every
+  read/write register and table entry; a distinct value per register and
+  table entry, all written before any is read back; read-only, write-only
+  and unmapped addresses. A second core reset ends the step.
+- ecc_sweep (ecc, last): every single-bit error position (64 data and 8
+  check bits) of every codeword of RD16 and WR16 with link ECC on, outside
+  the window. Each gives one corrected record with its syndrome, and the
+  counters rise by exactly the bursts and the 576 codewords. Then 64 WR16
+  fill window entries, each codeword with one data-bit error, and 64 RD16
+  read them back with an error at another position, so that over the reads
+  each codeword has its error at every data position once. Every read is
+  compared and matches.
+- record_limits (backpressure, last): 300 corrected records with
+  trace_ready low (the records kept are the first ones, in order, the drop
+  field reads 255 once and 0 elsewhere, RECORDS_DROPPED is exact), 600
+  CLOSED_BANK records with trace_ready toggling (every gap is carried in the
+  next merged field and RECORDS_MERGED is exact), and 20 spaced command
+  records with trace_ready low (5 or 6 kept).
+- reset_edges (resets, after the counter check): with DQ1's words two cycles
+  after DQ0's, each lane reset, both DQ lanes 3.3 ns apart and core resets
+  of 3.0 to 18.9 ns, with the offsets written at once and checked reads
+  right after, ALIGN_SLIPS and MISSING_BURSTS unchanged; six short core
+  resets inside a stream of reads, after which the sequence numbers restart
+  at 0 and COMMANDS and TIMING_VIOLATIONS read exactly 6.
+- short_core_resets (resets, last; alone ``+test=short_resets``): from the
+  reset state (banks unknown, offsets stale), a burst command in every CA
+  cycle up to the edge before the core reset pin falls and quiet words after
+  it, then a pulse of 0.1 to 0.85 ns, 0.05 to 0.5 ns after that edge, 24 in
+  all. A command from before the reset must not be decoded after it, so
+  COMMANDS reads 0 after each pulse.
+- lane_stop (powerdown): in power-down with the clocks stopped, DQ0's and
+  then DQ1's lane clock stops for 256 cycles while the other runs on. No DQ
+  word is captured while the DQ clocks are stopped, so ALIGN_SLIPS must not
+  move; a word captured then would pile up against the empty FIFO and slip.
+  256 cycles keep the lanes' indices in step modulo 256, so the offsets stay
+  right. The bench keeps those words from the model.
+- dq_restart (powerdown): a read of a valid window entry right after the
+  PDX, with DQ1's words two cycles after DQ0's and its RL swept from 0 to 8
+  through the RL table, so that its data lands from before the DQ lanes
+  capture again to after. Each read ends as missing or matches; none may be
+  compared with words not its own. The sweep must cross from missing to
+  matched.
+- apb_powerdown (powerdown, last): strings of back-to-back APB accesses
+  (psel held high from one to the next) while the gates close and while they
+  are closed, each read checked and STATUS showing the power-down level
+  alone, over ten power-down rounds, with checked reads after each exit.
+
+Against the sign-off's mutants, each step was seen to fail on at least one:
+registers on WLA_TABLE[14] bit 0 stuck at 1 and on the write strobe stuck at 1
+in the DQ1_OFFSET decode, ecc_sweep on the syndrome bit in the single-error
+match and on one data column match stuck at 0, record_limits on the drop
+saturation constant and on the command queue occupancy, reset_edges on the
+decoder's bank-open test and on the table's missing-burst distance,
+apb_powerdown on one bit of the CA FIFO's read data, lane_stop on the three
+enables that keep the core clock running (apb_pending's request term inverted,
+the wake term stuck at 1, the assembler's busy term inverted) and on
+write_open_q stuck at 1 in the DQ0 lane, dq_restart on the same four, and
+short_core_resets on the reset-start term of the CA FIFO read flush stuck at
+0.
+
 Results
 -------
 
 All runs below are on the current RTL, seed 1, with ``+period_ns=0.8889``,
-built with plain Verilator as sign-off builds it.
+built with plain Verilator as sign-off builds it. The twelve take 3.9 s
+together, and the sign-off's bench check 56 s with its build.
 
 .. list-table::
    :header-rows: 1
@@ -159,13 +240,13 @@ built with plain Verilator as sign-off builds it.
      - idle_start_ns 925, idle_end_ns 10925
    * - resets
      - pass
-     - 4 records, worst record latency 11.422 ns
+     - 281 records (244 burst, 37 command), worst record latency 11.906 ns
    * - apb_resets
      - pass
      - 178 bursts checked, no records
    * - ecc
      - pass
-     - 48 records, worst record latency 11.906 ns
+     - 752 records, worst record latency 11.906 ns
    * - shadow
      - pass
      - 43 records (25 burst, 18 command), worst record latency 11.858 ns
@@ -182,10 +263,13 @@ built with plain Verilator as sign-off builds it.
      - 765 records (300 burst, 465 command), worst record latency 11.904 ns
    * - backpressure
      - pass
-     - 226 records (141 burst, 85 command)
+     - 626 records (151 burst, 475 command). record_limits: 290 of 300
+       burst records dropped, 384 command records seen with 216 merged, 5 of
+       20 spaced command records kept
    * - powerdown
      - pass
-     - 26 records, worst record latency 11.902 ns
+     - 118 records, worst record latency 11.904 ns. dq_restart: missing with
+       the data 1 and 2 CK after the PDX, matched from 3 CK on
    * - modes
      - pass
      - 14 records (13 command, 1 burst)
@@ -195,7 +279,29 @@ The latency bound is one lane cycle plus 14 core cycles (13.69 ns).
 Misses
 ------
 
-None on this bench. Earlier builds failed two runs, both from the bench:
+One check fails on the current RTL: ``+test=exit_skew``. It is kept out of
+the sign-off list, where a failing run would stop the bench and mutant
+checks, and stays here as a listed miss until the RTL changes. It fails the
+same way on the other simulator.
+
+- exit_skew: a read issued at tXP after a PDX with RL 3, so that its data
+  comes 9 CK after the PDX, after 100 to 400 ns in power-down in steps of 50
+  ns. With the DQ lanes in step (delays 3 and 3) every read matches. With
+  DQ1's words one CK after DQ0's, or the reverse (delays 3 and 4, 4 and 3),
+  the read ends as a missing burst after 200, 250 and 300 ns, 6 of the 14
+  skewed cases, and matches after 100, 150, 350 and 400 ns. The interface note
+  says that the first data after an exit, at least tXP plus the latency after
+  PDX, is captured. In a debug run of the same kind (delays 2 and 5) that
+  printed the FIFO heads, the DQ FIFOs still held the last words written
+  before the DQ clocks stopped (the core clock stops first, and the DQ gates
+  follow through the enable register and the lane synchronizer). After the
+  exit the lanes' heads are compared by their signed 8-bit time difference:
+  the old head of one lane looked ahead of the other lane's new words, which
+  were discarded as behind, and a word of the burst was lost while the old
+  words slipped. Whether the old words look ahead or behind depends on how
+  long power-down lasted.
+
+Earlier builds failed two runs, both from the bench:
 
 - apb_resets: with the APB pins written from the class, Verilator took psel
   one apb_clk edge late. A write that failed at once (the core down) ended at
@@ -216,8 +322,9 @@ Random and all-ones starts
 
 Each of the 12 runs passes on the synthesized netlist and on the final routed
 netlist from three random starts (seed1, seed2, seed3) and from all ones, 96
-runs in all, with cells from Liberty and no delays. The figures match the
-table above.
+runs in all, with cells from Liberty and no delays, built as the sign-off
+builds them from the netlists of the last full sign-off. The longest, modes
+on the routed netlist, takes 10.8 s.
 
 The same 48 starts pass on the RTL, built with ``--x-initial unique
 --x-assign unique`` and run with ``+verilator+rand+reset+2
@@ -230,42 +337,27 @@ failed at 200 ps with ``trace_valid high in core reset``: the first core_clk
 edge came before any flop had been cleared. The RTL shows the same failure
 from seeds 1 and 2 and from all ones.
 
-Not yet checked: the coverage figures and the mutant scores.
+Coverage and mutants
+--------------------
 
-Directed runs
--------------
+With this bench alone (there is no second bench), the sign-off's checks give
+100% of lines (858 of 858) and of branches (334 of 334), and catch 29 of 30
+mutants over all modules (96.7%, one more set aside as a clock gate's test
+pin) and 18 of 20 in control logic (90%). The mutants that the directed
+steps added are listed under Directed steps. Three survive:
 
-A second bench, ``dcc_directed_tb`` (``tb/dcc_directed_tb.sv``), drives the
-same top with its own small reference from the interface note: the link ECC
-columns, the latency tables and the record layouts. Each run is one
-``+test=NAME``.
-
-- registers: reset values, walking patterns and a distinct value per
-  register and table entry, read-only, write-only and unmapped addresses.
-- ecc_sweep: every single-bit error position (64 data and 8 check bits) of
-  every codeword of RD16 and WR16 with link ECC on. Each gives one corrected
-  record with its syndrome, and the counters match.
-- record_limits: 300 corrected records with trace_ready low (the drop field
-  reads 255 once, RECORDS_DROPPED is exact), 600 CLOSED_BANK records with
-  trace_ready toggling (every gap is carried in the next merged field and
-  RECORDS_MERGED is exact), and spaced command records with trace_ready low
-  (5 kept of 20).
-- reset_edges: each lane reset and core resets of several lengths, with the
-  offsets written at once and checked traffic right after, ALIGN_SLIPS 0;
-  short core resets inside a stream of reads, after which the sequence
-  numbers restart at 0 and COMMANDS is exact.
-- apb_powerdown: strings of back-to-back APB accesses while the gates close
-  and while they are closed, each read checked, over ten power-down rounds.
-
-All five pass, in about 2 s together. Against RTL copies with one change each,
-made by hand after the sign-off survivor list, the runs were seen to catch:
-the syndrome bit in the single-error match (ecc_sweep), the acknowledge and
-request terms of apb_pending (apb_powerdown), WLA_TABLE[14] bits 0 and 3
-stuck at 1 (registers), the drop saturation constant at 0x7F and 0xFE
-(record_limits), command queue occupancy bits 0 stuck at 1, 1 and 2 stuck at
-0 (record_limits), and the apb_pending wake term (apb_powerdown). Not caught:
-write_open_q stuck at 1 in the DQ0 lane, the three terms of the CA FIFO read
-flush, and bit 0 of the FIFO level after a reset or flush.
-
-ecc_sweep also reads back 64 window entries, each codeword with an error at every data
-position once, compared with mismatch 0; an RTL copy leaving any one position uncorrected fails.
+- rtl/dcc_async_fifo.sv:169, bit 0 of ``level - 1`` stuck at 0 in DQ1's
+  FIFO level. The level goes only to the slip test ``level >= 6``. Clearing
+  bit 0 of a 4-bit value never moves it across 6 (6 and 7 both give 6, 4
+  and 5 both give 4), so no input shows it at the ports.
+- rtl/dcc_pending_table.sv:130, ``age_q[i] != 2'd3`` stuck at 1. The age then
+  wraps from 3 to 0 instead of holding at 3, but an entry is taken as passed
+  at the tick at which its age is 3 in both, stays passed until it retires,
+  and every allocation restarts the age at 0, so the wrapped value is never
+  used. No input shows it at the ports.
+- rtl/dcc_regs.sv:271, bit 17 of NOT_COMPARED stuck at 0. It shows only
+  once 131,072 reads in the window have found their entry not valid. Reads
+  take one burst slot of 2 CK each, so that is at least 328 us of bus time.
+  At the speed of the workload run (13 us of full-rate traffic in 0.2 to
+  0.35 s on the RTL, 1.2 to 3.1 s on the netlists) that is 5 to 9 s on the
+  RTL and 30 to 80 s on a netlist, against 40 s for all runs together.

@@ -21,12 +21,6 @@ sdc = ["constraints/dcc_func.sdc"]
 name = "shift"
 sdc = ["constraints/dcc_shift.sdc"]
 
-# DIRECTED BENCH
-[[extra_bench]]
-top = "dcc_directed_tb"
-files = ["tb/dcc_directed_tb.sv"]
-plusargs = ["+test=registers", "+test=ecc_sweep", "+test=record_limits", "+test=reset_edges", "+test=apb_powerdown"]
-
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
