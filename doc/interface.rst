@@ -879,9 +879,10 @@ the PDE word, and the first word with CS high is captured and decoded.
 When the core sees the level set and has nothing left to do, it stops its clock
 and the DQ lanes' clocks. Nothing is pending then, no record is waiting and
 trace_valid is low, so nothing changes at the trace port. Words on the DQ pins
-are not captured while the DQ clocks are stopped. The core restarts both when
-the level clears, and the DQ lanes capture again a few cycles later (see the
-plan, section Power and clock gating). The first data after an exit comes at
+are not captured while the DQ clocks are stopped, and the words captured
+before the stop are discarded when the core restarts. The core restarts both
+when the level clears, and the DQ lanes capture again a few cycles later (see
+the plan, section Power and clock gating). The first data after an exit comes at
 least tXP plus WL after PDX, and test=powerdown checks that it is captured.
 
 An APB access during power-down restarts the core clock and completes, with

@@ -283,6 +283,11 @@ the same length, test=workload and test=idle. Neither is measured yet.
   no word, every pipeline stage, both record queues and the output and skid
   registers are empty with trace_valid low, no APB request is pending and no
   domain is in reset. It reopens both as soon as any of these stops holding.
+- When the core gate reopens, both DQ FIFOs are flushed on the read side on
+  the second to fourth core edges. The words that a lane wrote after the core
+  clock stopped are then gone before the lane writes again. Kept, they carry
+  indices from before the stop, which after a long power-down wrap against
+  the new words and misalign the two lanes.
 - scan_en forces the gates open.
 
 Waking from an exit takes the CA capture, two core_clk edges through the level
@@ -544,8 +549,14 @@ Status
 ------
 
 The RTL is frozen at commit 783aa32. From there on an RTL change needs a reason
-from a report, a review or a failing test. The outline that 54% utilization
-gives on the frozen RTL is:
+from a report, a review or a failing test. Changes since the freeze:
+
+- The DQ read-side flush after the core gate reopens (see Power and clock
+  gating). The testbench check exit_skew failed without it: with the DQ lanes
+  one CK apart, a read at tXP after 200 to 300 ns of power-down ended as a
+  missing burst.
+
+The outline that 54% utilization gives on the frozen RTL is:
 
 =========== =================== ===========
 Item        Width x height (um) Aspect
