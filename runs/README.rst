@@ -75,6 +75,15 @@ macros.
      - 0
      - 0 (deck)
      - 7,893
+   * - R07
+     - 832e0e8
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +52.2
+     - 0
+     - +2.0 (shift, FF)
+     - 0
+     - 0 (deck)
+     - 7,893
 
 Records:
 
@@ -84,3 +93,4 @@ Records:
 - ``r04_first_signoff.rst``: the first whole sign-off, by class
 - ``r05_signoff.rst``: the sign-off of the frozen RTL's layout
 - ``r06_signoff_pass.rst``: the same layout with the directed bench, SIGNOFF PASS
+- ``r07_clean_checkout.rst``: the whole build and sign-off from a clean checkout
