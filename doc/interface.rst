@@ -883,7 +883,7 @@ are not captured while the DQ clocks are stopped, and the words captured
 before the stop are discarded when the core restarts. The core restarts both
 when the level clears, and the DQ lanes capture again a few cycles later (see
 the plan, section Power and clock gating). The first data after an exit comes at
-least tXP plus WL after PDX, and test=powerdown checks that it is captured.
+least tXP plus WL (RL for a read) after PDX, and test=powerdown checks that it is captured.
 
 An APB access during power-down restarts the core clock and completes, with
 more wait states. A record that cannot leave because trace_ready is low keeps

@@ -294,7 +294,7 @@ Waking from an exit takes the CA capture, two core_clk edges through the level
 synchronizer, the enable register and two lane edges through the DQ enable
 synchronizer. From the stage count that is about 6.4 ns plus up to a cycle
 of each clock for phase, an estimate. The first data after an exit comes at
-least tXP plus WL after the PDX command, and test=powerdown checks with the
+least tXP plus WL (RL for a read) after the PDX command, and test=powerdown checks with the
 first command at tXP that it is captured.
 
 Floorplan

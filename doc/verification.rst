@@ -17,8 +17,8 @@ module processes, and the APB pins, which the class sets through a module
 process (``apb_drive``). Verilator does not re-evaluate the block's
 combinational logic after a class method writes one of its inputs, so a pin
 written from the class was taken one apb_clk edge late, on its rise and on its
-fall. A build of the whole bench and RTL takes about 30 s with
-four jobs, against more than 25 minutes for the earlier flat version.
+fall. A build of the whole bench and RTL takes about 30 s with four jobs,
+against more than 25 minutes for the earlier flat version.
 
 Starts and resets
 -----------------
@@ -29,11 +29,12 @@ synchronizer at once (when the pin is low from time 0, at the latest at the
 first clock edge), and the logic behind it clears synchronously on the next
 edge of its clock. The trace monitor therefore counts core_clk edges from
 each fall of core_rst_n, and from time 0, and judges trace_valid and
-trace_data only from the third edge on. Before that it neither takes nor checks a record. From
-the third edge until core_rst_n rises trace_valid must be 0. The bench reads
-the APB outputs only during an access. An access cut by an APB reset is
-dropped at the first apb_clk edge in reset, and one that starts in reset
-first reads them two edges after its start, when the reset has cleared them.
+trace_data only from the third edge on. Before that it neither takes nor
+checks a record. From the third edge until core_rst_n rises trace_valid must
+be 0. The bench reads the APB outputs only during an access. An access cut by
+an APB reset is dropped at the first apb_clk edge in reset, and one that
+starts in reset first reads them two edges after its start, when the reset
+has cleared them.
 
 The first access of each run (an ID read) starts in the third apb_clk cycle
 after core_rst_n rises. The interface note allows it to end with pslverr and
@@ -102,7 +103,7 @@ steps) run inside the runs of their subject.
    * - powerdown
      - Exit swept 1 to 30 CK after entry, with a read in flight, with
        trace_ready low and a record waiting, APB access with the gates
-       closed, then lane_stop, dq_restart and apb_powerdown.
+       closed, then lane_stop, dq_restart, exit_skew and apb_powerdown.
      - F6, R2, R3
    * - modes
      - registers first, then latencies by MRW and by table load, a core
@@ -139,91 +140,136 @@ effect. Bursts that meet a flushing write while its transfer is under way
 are allowed both outcomes (compared or not, stored or not). Events counted
 while a COUNTER_CLEAR write is under way may read as cleared or not. Words
 that meet a DQn_OFFSET write may slip or not, so ALIGN_SLIPS is held to a
-range there: the model's slips during the access may be missing, and each
+range there. The model's slips during the access may be missing, and each
 other word queued or captured during it may be a slip. Outside those accesses
 the model's count is exact to 4 words (the pointer synchronizers).
 
 Directed steps
 --------------
 
-registers, ecc_sweep, record_limits, reset_edges and apb_powerdown were
-first written as a second bench of the same top (``dcc_directed_tb``);
-short_core_resets, lane_stop and dq_restart are new. All now live in
-``dcc_tb`` as tasks of its class, on its lane drivers, APB process and
-model, and run inside the runs named in brackets. Each also runs alone after
-the start-up as ``+test=NAME``, which the sign-off does not list. The model
-checks every record that they cause, and each step adds exact checks of its
-own: register values, the rise of each counter over the step, and the
-records kept in order where the model leaves a field free (drop and merge
-counts).
+The directed steps are tasks of the bench's class. They use its lane
+drivers, APB process and model, and run inside the runs named in brackets.
+Each also runs alone after the start-up as ``+test=NAME``, which the
+sign-off does not list. The model checks every record that a step causes,
+and each step adds exact checks of its own, such as register values, the
+rise of each counter over the step, and the order of the records where the
+model leaves a field free (drop and merge counts).
 
-- registers (modes, first): a core reset, then every register's reset
-  value; all zeros, all ones, 0x55555555 and 0xAAAAAAAA through every
-  read/write register and table entry; a distinct value per register and
-  table entry, all written before any is read back; read-only, write-only
-  and unmapped addresses. A second core reset ends the step.
-- ecc_sweep (ecc, last): every single-bit error position (64 data and 8
-  check bits) of every codeword of RD16 and WR16 with link ECC on, outside
-  the window. Each gives one corrected record with its syndrome, and the
-  counters rise by exactly the bursts and the 576 codewords. Then 64 WR16
-  fill window entries, each codeword with one data-bit error, and 64 RD16
-  read them back with an error at another position, so that over the reads
-  each codeword has its error at every data position once. Every read is
-  compared and matches.
-- record_limits (backpressure, last): 300 corrected records with
-  trace_ready low (the records kept are the first ones, in order, the drop
-  field reads 255 once and 0 elsewhere, RECORDS_DROPPED is exact), 600
-  CLOSED_BANK records with trace_ready toggling (every gap is carried in the
-  next merged field and RECORDS_MERGED is exact), and 20 spaced command
-  records with trace_ready low (5 or 6 kept).
-- reset_edges (resets, after the counter check): with DQ1's words two cycles
-  after DQ0's, each lane reset, both DQ lanes 3.3 ns apart and core resets
-  of 3.0 to 18.9 ns, with the offsets written at once and checked reads
-  right after, ALIGN_SLIPS and MISSING_BURSTS unchanged; six short core
-  resets inside a stream of reads, after which the sequence numbers restart
-  at 0 and COMMANDS and TIMING_VIOLATIONS read exactly 6.
-- short_core_resets (resets, last; alone ``+test=short_resets``): from the
-  reset state (banks unknown, offsets stale), a burst command in every CA
-  cycle up to the edge before the core reset pin falls and quiet words after
-  it, then a pulse of 0.1 to 0.85 ns, 0.05 to 0.5 ns after that edge, 24 in
-  all. A command from before the reset must not be decoded after it, so
-  COMMANDS reads 0 after each pulse.
-- lane_stop (powerdown): in power-down with the clocks stopped, DQ0's and
+- ``registers`` (modes, first). After a core reset every register must read
+  its reset value. All zeros, all ones, 0x55555555 and 0xAAAAAAAA then go
+  through every read/write register and table entry, followed by a distinct
+  value per register and entry, all written before any is read back.
+  Read-only, write-only and unmapped addresses are checked next, and a
+  second core reset ends the step.
+- ``ecc_sweep`` (ecc, last). With link ECC on and outside the window, every
+  single-bit error position (64 data and 8 check bits) is placed in every
+  codeword of RD16 and WR16. Each burst must give one corrected record with
+  its syndrome, and the counters must rise by exactly the bursts and the 576
+  codewords. Then 64 WR16 fill window entries with one data-bit error per
+  codeword, and 64 RD16 read them back with an error at another position, so
+  that over the reads each codeword has its error at every data position
+  once. Every read must be compared and match.
+- ``record_limits`` (backpressure, last). 300 corrected records are sent with
+  trace_ready low. The records kept must be the first ones, in order, the
+  drop field must read 255 once and 0 elsewhere, and RECORDS_DROPPED must be
+  exact. 600 CLOSED_BANK records follow with trace_ready toggling, where
+  every gap must be carried in the next merged field and RECORDS_MERGED must
+  be exact. Of 20 spaced command records sent with trace_ready low, 5 or 6
+  must be kept.
+- ``reset_edges`` (resets, after the counter check). With DQ1's words two
+  cycles after DQ0's, the bench applies each lane reset, both DQ lane resets
+  3.3 ns apart and core resets of 3.0 to 18.9 ns. The offsets are written at
+  once and checked reads follow, and ALIGN_SLIPS and MISSING_BURSTS must not
+  move. Six short core resets inside a stream of reads come last. After them
+  the sequence numbers restart at 0, and COMMANDS and TIMING_VIOLATIONS read
+  exactly 6.
+- ``short_core_resets`` (resets, last, alone as ``+test=short_resets``). The
+  step starts from the reset state, with banks unknown and offsets stale. A
+  burst command is placed in every CA cycle up to the edge before the core
+  reset pin falls, with quiet words after it. The pulse is swept from 0.1 to
+  0.85 ns wide and from 0.05 to 0.5 ns after that edge, 24 pulses in all. A
+  command from before the reset must not be decoded after it, so COMMANDS
+  must read 0 after each pulse.
+- ``lane_stop`` (powerdown). In power-down with the clocks stopped, DQ0's and
   then DQ1's lane clock stops for 256 cycles while the other runs on. No DQ
-  word is captured while the DQ clocks are stopped, so ALIGN_SLIPS must not
-  move; a word captured then would pile up against the empty FIFO and slip.
-  256 cycles keep the lanes' indices in step modulo 256, so the offsets stay
-  right. The bench keeps those words from the model.
-- dq_restart (powerdown): a read of a valid window entry right after the
-  PDX, with DQ1's words two cycles after DQ0's and its RL swept from 0 to 8
-  through the RL table, so that its data lands from before the DQ lanes
-  capture again to after. Each read ends as missing or matches; none may be
-  compared with words not its own. The sweep must cross from missing to
-  matched.
-- apb_powerdown (powerdown, last): strings of back-to-back APB accesses
-  (psel held high from one to the next) while the gates close and while they
-  are closed, each read checked and STATUS showing the power-down level
-  alone, over ten power-down rounds, with checked reads after each exit.
+  word may be captured while the DQ clocks are stopped, so ALIGN_SLIPS must
+  not move. A word captured then would pile up against the empty FIFO and
+  slip. A stop of 256 cycles keeps the lanes' indices in step modulo 256,
+  which leaves the offsets right. The bench keeps those words from the model.
+- ``dq_restart`` (powerdown). A read of a valid window entry follows the PDX
+  at once, with DQ1's words two cycles after DQ0's. Its RL is swept from 0 to
+  8 through the RL table, so that its data lands from before the DQ lanes
+  capture again to after. Each read must end as missing or match, and none
+  may be compared with words not its own. The sweep must cross from missing
+  to matched.
+- ``exit_skew`` (powerdown, before apb_powerdown). A read is issued at
+  tXP after a PDX with RL 3, so that its data comes 9 CK after the PDX. The
+  power-down before it lasts 100 to 400 ns in steps of 50 ns, which takes the
+  lanes' 8-bit word indices across their wrap at 256 lane cycles (320 ns).
+  The sweep runs with DQ1's words one CK after DQ0's and then with the
+  reverse, 14 reads in all. The first data after an exit must be captured,
+  so every read must match with no record. All cases run before the step
+  fails, and the lost ones are listed. The first version also ran the sweep
+  with the lanes in step, which never failed. We dropped it to keep
+  powerdown short, because the other power-down steps already exit with the
+  lanes in step.
+- ``apb_powerdown`` (powerdown, last). Strings of back-to-back APB accesses
+  (psel held high from one to the next) run while the gates close and while
+  they are closed, over ten power-down rounds. Each read is checked, STATUS
+  must show the power-down level alone, and checked reads follow each exit.
 
-Against the sign-off's mutants, each step was seen to fail on at least one:
-registers on WLA_TABLE[14] bit 0 stuck at 1 and on the write strobe stuck at 1
-in the DQ1_OFFSET decode, ecc_sweep on the syndrome bit in the single-error
-match and on one data column match stuck at 0, record_limits on the drop
-saturation constant and on the command queue occupancy, reset_edges on the
-decoder's bank-open test and on the table's missing-burst distance,
-apb_powerdown on one bit of the CA FIFO's read data, lane_stop on the three
-enables that keep the core clock running (apb_pending's request term inverted,
-the wake term stuck at 1, the assembler's busy term inverted) and on
-write_open_q stuck at 1 in the DQ0 lane, dq_restart on the same four, and
-short_core_resets on the reset-start term of the CA FIFO read flush stuck at
-0.
+Each step was seen to fail on at least one of the sign-off's mutants. The
+exit_skew entry comes from replaying each mutant of the mutant run below with
+``+test=exit_skew`` and counts only failures inside its sweep (mutants 104,
+105, 106 and 108 of that run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Mutants it fails on
+   * - registers
+     - WLA_TABLE[14] bit 0 stuck at 1, the write strobe stuck at 1 in the
+       DQ1_OFFSET decode
+   * - ecc_sweep
+     - the syndrome bit in the single-error match, one data column match
+       stuck at 0
+   * - record_limits
+     - the drop saturation constant, the command queue occupancy
+   * - reset_edges
+     - the decoder's bank-open test, the table's missing-burst distance
+   * - short_core_resets
+     - the reset-start term of the CA FIFO read flush stuck at 0
+   * - lane_stop
+     - the three enables that keep the core clock running (apb_pending's
+       request term inverted, the wake term stuck at 1, the assembler's busy
+       term inverted), write_open_q stuck at 1 in the DQ0 lane
+   * - dq_restart
+     - the same four as lane_stop
+   * - exit_skew
+     - the assembler's DQ1 pop term stuck at 1, the sign constant of its
+       time-difference test, DQ0's FIFO load inverted, the table's match
+       stuck at 1
+   * - apb_powerdown
+     - one bit of the CA FIFO's read data
 
 Results
 -------
 
-All runs below are on the current RTL, seed 1, with ``+period_ns=0.8889``,
-built with plain Verilator as sign-off builds it. The twelve take 3.9 s
-together, and the sign-off's bench check 56 s with its build.
+The figures below come from the sign-off's design and bench checks
+(``signoff run signoff/dcc.toml --only design,bench``, written to
+``build/signoff/tb2_bench``) on the RTL of commit be35b23, seed 1, with
+``+period_ns=0.8889``. The sign-off builds the bench with plain Verilator.
+All twelve runs pass, and they pass on the other simulator too, as does
+exit_skew alone. The bench check took 73 s with its build, and the
+twelve runs took 6.2 s of simulation together (5.0 s in the mutant run
+below). Other jobs were running on the machine during both runs.
+
+Adding exit_skew to powerdown raised that run's simulated time from 35.6 to
+41.5 us and its instruction count from 1.91 to 2.17 billion (14%), about
+0.06 s on the RTL. We measured this on two builds of the same kind, one with
+the testbench before the change.
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +314,9 @@ together, and the sign-off's bench check 56 s with its build.
        20 spaced command records kept
    * - powerdown
      - pass
-     - 118 records, worst record latency 11.904 ns. dq_restart: missing with
-       the data 1 and 2 CK after the PDX, matched from 3 CK on
+     - 118 records, worst record latency 11.902 ns. dq_restart: missing with
+       the data 1 and 2 CK after the PDX, matched from 3 CK on. exit_skew:
+       all 14 reads matched with no record
    * - modes
      - pass
      - 14 records (13 command, 1 burst)
@@ -279,72 +326,72 @@ The latency bound is one lane cycle plus 14 core cycles (13.69 ns).
 Misses
 ------
 
-One check fails on the current RTL: ``+test=exit_skew``. It is kept out of
-the sign-off list, where a failing run would stop the bench and mutant
-checks, and stays here as a listed miss until the RTL changes. It fails the
-same way on the other simulator.
+No check fails on the current RTL.
 
-- exit_skew: a read issued at tXP after a PDX with RL 3, so that its data
-  comes 9 CK after the PDX, after 100 to 400 ns in power-down in steps of 50
-  ns. With the DQ lanes in step (delays 3 and 3) every read matches. With
-  DQ1's words one CK after DQ0's, or the reverse (delays 3 and 4, 4 and 3),
-  the read ends as a missing burst after 200, 250 and 300 ns, 6 of the 14
-  skewed cases, and matches after 100, 150, 350 and 400 ns. The interface note
-  says that the first data after an exit, at least tXP plus the latency after
-  PDX, is captured. In a debug run of the same kind (delays 2 and 5) that
-  printed the FIFO heads, the DQ FIFOs still held the last words written
-  before the DQ clocks stopped (the core clock stops first, and the DQ gates
-  follow through the enable register and the lane synchronizer). After the
-  exit the lanes' heads are compared by their signed 8-bit time difference:
-  the old head of one lane looked ahead of the other lane's new words, which
-  were discarded as behind, and a word of the burst was lost while the old
-  words slipped. Whether the old words look ahead or behind depends on how
-  long power-down lasted.
+exit_skew failed on the RTL before commit be35b23, so it was kept out of the
+sign-off runs until then. With either DQ lane one CK late, the read ended as
+a missing burst after 200, 250 and 300 ns of power-down, in 6 of the 14
+skewed cases, and it failed the same way on the other simulator. The words
+that a DQ lane wrote after the core clock stopped stayed in its FIFO. After
+a long power-down their 8-bit indices wrapped against the new words, which
+were then discarded as behind, and one word of the burst was lost. Commit
+be35b23 flushes both DQ read sides when the core clock gate reopens (see
+Power-down in the interface note), and every exit_skew read has matched
+since. The step as it now runs was also built against the RTL before that
+commit, in both simulators. It fails there on the same six cases, alone and
+inside powerdown.
 
-Earlier builds failed two runs, both from the bench:
+Earlier builds failed three runs, all because of the bench.
 
-- apb_resets: with the APB pins written from the class, Verilator took psel
+- apb_resets. With the APB pins written from the class, Verilator took psel
   one apb_clk edge late. A write that failed at once (the core down) ended at
   its pready edge, but the block still saw psel high on the next edge, as
-  core_down fell, and launched the same write again, so RL_TABLE[15] read 39
-  after an access that ended with pslverr. The other simulator ordered the
+  core_down fell, and launched the same write again. RL_TABLE[15] then read
+  39 after an access that ended with pslverr. The other simulator ordered the
   pins correctly and passed. The RTL is not at fault.
-- missing: ALIGN_SLIPS read 510 (443 once the APB pins were fixed) where the
+- missing. ALIGN_SLIPS read 510 (443 once the APB pins were fixed) where the
   model gave 698 to 706. The model ended the slips of a misaligned DQ1 at the
   end of the DQ1_OFFSET write, and the block at the point inside the access
   where the core takes the write. This is now a range (see above).
-- modes failed after the APB fix, as it did on the other simulator: a read
+- modes failed after the APB fix, as it did on the other simulator. A read
   retired while COUNTER_CLEAR was under way, and the model counted it before
   the clear. This is now a range.
 
 Random and all-ones starts
 --------------------------
 
-Each of the 12 runs passes on the synthesized netlist and on the final routed
-netlist from three random starts (seed1, seed2, seed3) and from all ones, 96
-runs in all, with cells from Liberty and no delays, built as the sign-off
-builds them from the netlists of the last full sign-off. The longest, modes
-on the routed netlist, takes 10.8 s.
+Before exit_skew joined powerdown, each of the 12 runs passed on the
+synthesized netlist and on the final routed netlist from three random starts
+(seed1, seed2, seed3) and from all ones, 96 runs in all, with cells from
+Liberty and no delays, built as the sign-off builds them from the netlists of
+the last full sign-off. The longest, modes on the routed netlist, took 10.8 s.
 
-The same 48 starts pass on the RTL, built with ``--x-initial unique
+The same 48 starts passed on the RTL, built with ``--x-initial unique
 --x-assign unique`` and run with ``+verilator+rand+reset+2
 +verilator+seed+N`` (or ``+verilator+rand+reset+1``). There the RTL's own
 assertions in dcc_pending_table fire at time 0 from seed 1, before the core
 reset synchronizer has been set, so those runs use ``+verilator+noassert``.
 
+With exit_skew in it, powerdown passes on the RTL from seeds 1 to 3 and from
+all ones, and so does exit_skew alone, built by the bench check above. Neither
+has been run on the netlists since.
+
 Before the trace monitor waited for the reset, random and all-ones starts
-failed at 200 ps with ``trace_valid high in core reset``: the first core_clk
-edge came before any flop had been cleared. The RTL shows the same failure
-from seeds 1 and 2 and from all ones.
+failed at 200 ps with ``trace_valid high in core reset``, because the first
+core_clk edge came before any flop had been cleared. The RTL shows the same
+failure from seeds 1 and 2 and from all ones.
 
 Coverage and mutants
 --------------------
 
-With this bench alone (there is no second bench), the sign-off's checks give
-100% of lines (858 of 858) and of branches (334 of 334), and catch 29 of 30
-mutants over all modules (96.7%, one more set aside as a clock gate's test
-pin) and 18 of 20 in control logic (90%). The mutants that the directed
-steps added are listed under Directed steps. Three survive:
+The figures come from the sign-off's bench, coverage and mutant checks
+(``signoff run signoff/dcc.toml --only bench,coverage,mutants``, written to
+``build/signoff/tb2_mut``), which all pass with this bench alone (there is no
+second bench). Coverage reaches 100% of lines (861 of 861) and of branches
+(334 of 334). The mutant check catches 29 of 30 mutants over all modules
+(96.7%, one more set aside as a clock gate's test pin) and 18 of 20 in
+control logic (90%), in 318 s. The mutants that the directed steps fail on
+are listed under Directed steps. The same three survive as before.
 
 - rtl/dcc_async_fifo.sv:169, bit 0 of ``level - 1`` stuck at 0 in DQ1's
   FIFO level. The level goes only to the slip test ``level >= 6``. Clearing
