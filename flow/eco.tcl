@@ -64,9 +64,14 @@ proc route_changes {before report} {
   return [count_violations $report]
 }
 
-set drc_report [file join $build_dir 7_eco.drc.rpt]
+# A round starts from a routed stage and writes the next. Routing the changes
+# moves the slack of the touched nets by a few ps, so a second round repairs
+# what the first left on the extracted result.
+set source_stage $::env(FLOW_STEP)
+set target_stage $::env(PNR_STAGE)
+set drc_report [file join $build_dir $target_stage.drc.rpt]
 file delete $drc_report
-set markers [count_violations [file join $build_dir 5_route.drc.rpt]]
+set markers [count_violations [file join $build_dir $source_stage.drc.rpt]]
 set changed 0
 
 # SHIFT HOLD
@@ -74,16 +79,16 @@ set changed 0
 # its mean arrival, which the flow times only at the tree stage. Shift is
 # read first because the session keeps one mode at a time, and the
 # functional mode, read last, judges the result.
-load_stage 5_route 1 $shift_sdc_file
-read_extracted 7_eco.before
+load_stage $source_stage 1 $shift_sdc_file
+read_extracted $target_stage.before
 set shift_hold [worst_slack -min]
 puts [format "ECO: shift hold %.1f ps before repair" $shift_hold]
 set before [placement_snapshot]
 global_route -start_incremental
-if {$shift_hold < $eco_hold_margin} {
+if {$shift_hold < $eco_shift_hold_margin} {
   remove_fillers
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options repair_timing]
+  repair_timing -hold -hold_margin $eco_shift_hold_margin {*}[tool_options repair_timing]
   set_dont_use $hold_delay_cells
   set changed 1
 }
@@ -93,8 +98,8 @@ if {$shift_hold < $eco_hold_margin} {
 set_mode func
 unset -nocomplain outside
 read_constraints 1
-read_spef [file join $build_dir 7_eco.before.spef]
-report_clock_slacks 7_eco_before
+read_spef [file join $build_dir $target_stage.before.spef]
+report_clock_slacks ${target_stage}_before
 lassign [timing_state] setup_before hold_before slew_before
 puts [format "ECO: before repair setup %.1f ps, hold %.1f ps, %d slew violations" $setup_before $hold_before $slew_before]
 if {$setup_before < 0 || $hold_before < $eco_hold_margin || $slew_before > 0} {
@@ -123,10 +128,10 @@ puts "Routing: $markers router violations"
 filler_placement $filler_cells
 global_connect
 check_placement
-save_stage 7_eco
+save_stage $target_stage
 
-read_extracted 7_eco
-report_clock_slacks 7_eco
+read_extracted $target_stage
+report_clock_slacks $target_stage
 lassign [timing_state] setup_after hold_after slew_after
 puts [format "ECO: after repair setup %.1f ps, hold %.1f ps, %d slew violations" $setup_after $hold_after $slew_after]
 

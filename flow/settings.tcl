@@ -135,3 +135,8 @@ set klayout_tech $platform_dir/KLayout/asap7.lyt
 # flat timing reads hold inside a block a few ps worse than the block alone.
 # The last repair therefore keeps 10 ps in hand in both modes.
 set eco_hold_margin 10
+
+# The scan ports count from the register nearest the mean clock arrival. The
+# flow picks it over both corners at once and sign-off at each corner alone,
+# which put the FF hold of a scan_in path 5 ps below the flow's figure.
+set eco_shift_hold_margin 15
