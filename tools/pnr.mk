@@ -17,9 +17,9 @@ export FLOW_HOME PNR_DIR PNR_NETLIST PNR_SDC
 PNR_TOOL_OPTIONS := tools/pnr_options.tcl
 export PNR_TOOL_OPTIONS
 
-# 6_final takes the ECO's database, or with PNR_ECO=0 the routing's.
+# 6_final takes the second ECO round's database, or with PNR_ECO=0 the routing's.
 PNR_ECO ?= 1
-PNR_FINAL_SOURCE := $(if $(filter 1,$(PNR_ECO)),7_eco,5_route)
+PNR_FINAL_SOURCE := $(if $(filter 1,$(PNR_ECO)),7_eco_2,5_route)
 
 PNR_LIBRARY := flow/settings.tcl flow/setup.tcl $(PNR_TOOL_OPTIONS)
 PNR_RUN      = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_DIR)/logs/$(1).log
@@ -47,7 +47,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
 	@rm -f $$@
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
-	FLOW_STEP=$(3) $$(call PNR_RUN,$(1)) flow/$(2).tcl >/dev/null || \
+	FLOW_STEP=$(3) PNR_STAGE=$(1) $$(call PNR_RUN,$(1)) flow/$(2).tcl >/dev/null || \
 	  { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }; \
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(PNR_DIR)/logs/$(1).time
 
@@ -63,7 +63,8 @@ $(eval $(call pnr_stage,3_2_scan_stitch,scan,stitch,$(PNR_DIR)/3_1_global_place.
 $(eval $(call pnr_stage,3_place,place,detail,$(PNR_DIR)/3_2_scan_stitch.odb flow/place_checks.tcl))
 $(eval $(call pnr_stage,4_cts,cts,,$(PNR_DIR)/3_place.odb $(PNR_SHIFT_SDC)))
 $(eval $(call pnr_stage,5_route,route,,$(PNR_DIR)/4_cts.odb))
-$(eval $(call pnr_stage,7_eco,eco,,$(PNR_DIR)/5_route.odb $(PNR_SHIFT_SDC)))
+$(eval $(call pnr_stage,7_eco,eco,5_route,$(PNR_DIR)/5_route.odb $(PNR_SHIFT_SDC)))
+$(eval $(call pnr_stage,7_eco_2,eco,7_eco,$(PNR_DIR)/7_eco.odb $(PNR_SHIFT_SDC)))
 $(eval $(call pnr_stage,6_final,final,$(PNR_FINAL_SOURCE),$(PNR_DIR)/$(PNR_FINAL_SOURCE).odb))
 
 # GDS
@@ -95,7 +96,7 @@ pnr-place: $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.tx
 pnr-cts: $(PNR_DIR)/4_cts.def
 pnr-route: $(PNR_DIR)/5_route.def
 pnr-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
-pnr-eco: $(PNR_DIR)/7_eco.def
+pnr-eco: $(PNR_DIR)/7_eco_2.def
 layout: pnr-final $(PNR_DIR)/6_final.png
 
 # LAYOUT CHECKS
