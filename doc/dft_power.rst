@@ -84,6 +84,9 @@ Run                      Netlist                   Result
 
 On layout 15a819ef (run R05) ``scan-sim`` on ``6_final.v`` gives
 ``SCAN PASS 16 chains, 11552 flops, 3024 output bits checked``.
+On the layout of run R08, after the DQ read-side flush added four flops on the
+ungated core branch, it gives ``SCAN PASS 16 chains, 11556 flops, 3020 output
+bits checked``.
 
 The failing run finds the break where it was made::
 
@@ -144,6 +147,12 @@ Idle      pass              25.490      25.031      0.459
     full     26.977 mW standard cells (76.331 mW total, 49.354 mW macros)
     idle      0.459 mW standard cells (25.490 mW total, 25.031 mW macros)
     POWER RATIO PASS: idle is 1.7% of full load (limit 15%)
+
+On the layout of run R08 the same pair of runs gave::
+
+    full     27.444 mW standard cells (76.792 mW total, 49.348 mW macros)
+    idle      0.514 mW standard cells (25.545 mW total, 25.031 mW macros)
+    POWER RATIO PASS: idle is 1.9% of full load (limit 15%)
 
 The SRAM figures rest on the specification's assumption of 3 mW for each macro under load,
 because the macro's views are typical-only, so they are estimates. Earlier layouts gave 1.8%

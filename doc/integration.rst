@@ -150,12 +150,12 @@ it, which no arc of a view holds, and the reset ports' exceptions are kept.
 
 A check of the views (``scripts/check_views.py``) compares the abstract's
 size and pins with the final DEF and requires every output's clock-to-output
-delay to fall from SS to TT to FF. On the routed block of run R05 the views
+delay to fall from SS to TT to FF. On the routed block of run R08 the views
 have 415 pins and 177 timed outputs, and the longest clock-to-output delay is
-510.4 ps at SS, 354.9 ps at TT and 266.8 ps at FF. Given the SS view in place
+487.7 ps at SS, 340.9 ps at TT and 257.4 ps at FF. Given the SS view in place
 of the FF view, the check fails.
 
-The routed block of run R05 measures 204.34 x 179.28 um. Pin positions are in
+The routed block of run R08 measures 204.34 x 179.28 um. Pin positions are in
 its DEF.
 
 Lane timing data sheet
@@ -170,7 +170,7 @@ pin, L the clock insertion from the lane clock pin, and s and h the flop's
 setup and hold. The PHY's window offers 750 ps of setup (1,250 - 500) and
 80 ps of hold.
 
-The figures below come from the routed block of run R05, in ps. The full
+The figures below come from the routed block of run R08, in ps. The full
 table by pin is in the lane data sheet note, which the lane data sheet script
 writes (``make layout-checks``).
 
@@ -178,10 +178,10 @@ writes (``make layout-checks``).
 Lane     Corner  Setup required   Hold required    Margin (setup,
                                                    hold)
 ======== ======= ================ ================ ================
-dq0      SS      103.7            42.7             646.3, 37.3
-dq0      FF      50.6             38.1             699.4, 41.9
-ca       SS      76.9             58.5             673.1, 21.5
-ca       FF      39.5             47.1             710.5, 32.9
-dq1      SS      100.3            45.8             649.7, 34.2
-dq1      FF      49.3             42.1             700.7, 37.9
+dq0      SS      109.2            42.7             640.8, 37.3
+dq0      FF      53.9             37.9             696.1, 42.1
+ca       SS      60.8             57.3             689.2, 22.7
+ca       FF      33.8             46.6             716.2, 33.4
+dq1      SS      104.2            46.7             645.8, 33.3
+dq1      FF      52.0             38.7             698.0, 41.3
 ======== ======= ================ ================ ================

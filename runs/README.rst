@@ -84,6 +84,15 @@ macros.
      - 0
      - 0 (deck)
      - 7,893
+   * - R08
+     - 1e4d53b
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +39.2
+     - 0
+     - +11.3 (func, FF)
+     - 0
+     - 0 (deck)
+     - 7,933
 
 Records:
 
@@ -94,3 +103,5 @@ Records:
 - ``r05_signoff.rst``: the sign-off of the frozen RTL's layout
 - ``r06_signoff_pass.rst``: the same layout with the directed bench, SIGNOFF PASS
 - ``r07_clean_checkout.rst``: the whole build and sign-off from a clean checkout
+- ``r08_clean_signoff.rst``: the same after the power-down fix, one testbench and
+  the two-round ECO, with the hand-off views

@@ -8,33 +8,34 @@ words carry each burst, checks link ECC, compares reads in a programmable window
 timing-violation records to the trace buffer. It is built in ASAP7 at 1.125 GHz as one flat
 hardened level, `dcc`.
 
-![Routed layout](runs/img/dcc_route.png)
+![Routed layout, run R08](runs/img/dcc_route_r08.png)
 
 ## Status
 
-The RTL is frozen at commit 783aa32. Run R06, the whole sign-off of the layout
-of commit b64aba7 with the testbenches of commit b3bbcc7, ends in
-**SIGNOFF PASS** (28 checks passed, the rest not applicable), and the
-project's own checks below pass on the same layout. The block is still **not
-declared signed off**, because that run used the build folder of those commits
-and `make signoff` has not yet been run from a clean checkout. Open items stand
-below and in `signoff/pending`, and the runs are in [runs/](runs/README.rst).
+**Signed off.** Run R08 rebuilt the block with `make signoff` from a clean checkout
+of commit 1e4d53b, to GDS with the ECO, and the whole sign-off ended in
+**SIGNOFF PASS** (29 checks passed, the rest not applicable). The project's own
+checks below passed in the same run, and the hand-off views were written. The
+RTL was frozen at commit 783aa32 and has changed once since, for a failing test
+(commit be35b23, see the plan's Status section). Open items stand below and in
+`signoff/pending`, and the runs are in [runs/](runs/README.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.9 ps, 25 ps uncertainty | +52.2 ps (func, SS); TNS 0 in both modes at SS, TT, FF | R05 sign-off |
-| Hold at SS and FF, both modes | 8 ps uncertainty | +2.0 ps worst (shift, FF); +6.4 ps func FF | R05 sign-off |
-| Lane insertion, pin to flop (SS) | 350 ps | dq0 210.6, ca 168.4, dq1 217.3 ps | R05 clock report |
-| Lane spread across its flops (SS) | 80 ps | dq0 4.7, ca 5.8, dq1 6.9 ps | R05 clock report |
-| core_clk insertion / skew, SRAM pins included (SS) | 350 / 80 ps | 314.9 / 19.7 ps | R05 clock report |
-| Idle standard-cell power against full load | 15% | 1.7% (0.459 mW idle against 26.977 mW, windows of 10 us) | R05 power runs |
-| SLVT share of cells | 32% | 2.7% (1,267 of 46,648) | R05 Vt count |
-| Starting utilization | 54% | 53.98% (54.36% with taps) | R05 floorplan check |
-| Static IR drop per rail | 3% | 2.28% (16.0 mV) | R05 sign-off |
-| Signal routing layers | M1 to M7 | M1 to M7, 0 router violations | R05 sign-off |
-| Throughput, sustained workload | 355 bursts per 1,000 core cycles | 355 | R05 bench |
-| Planned cells | about 48,000 | 42,215 synthesized (PENDING_DEPTH 24) | R01 |
-| Scan | 16 chains, one domain each | 16 chains, 11,552 flops, shift simulation passes; four-state reset check passes | R05 scan check |
+| Core clock, setup at SS with 5% OCV | 888.9 ps, 25 ps uncertainty | +39.2 ps (func, SS); TNS 0 in both modes at SS, TT, FF | R08 sign-off |
+| Hold at SS and FF, both modes | 8 ps uncertainty | +11.3 ps worst (func, FF); +12.7 ps shift FF | R08 sign-off |
+| Lane insertion, pin to flop (SS) | 350 ps | dq0 210.6, ca 167.6, dq1 217.4 ps | R08 clock report |
+| Lane spread across its flops (SS) | 80 ps | dq0 4.1, ca 5.0, dq1 6.7 ps | R08 clock report |
+| core_clk insertion / skew, SRAM pins included (SS) | 350 / 80 ps | 312.8 / 23.0 ps | R08 clock report |
+| Idle standard-cell power against full load | 15% | 1.9% (0.514 mW idle against 27.444 mW, windows of 10 us) | R08 power runs |
+| SLVT share of cells | 32% | 2.9% (1,379 of 47,686) | R08 Vt count |
+| Starting utilization | 54% | 54.02% (54.40% with taps) | R08 floorplan check |
+| Static IR drop per rail | 3% | 2.46% (17.2 mV) | R08 sign-off |
+| Signal routing layers | M1 to M7 | M1 to M7, 0 router violations | R08 sign-off |
+| Throughput, sustained workload | 355 bursts per 1,000 core cycles | 355 | R08 bench |
+| Planned cells | about 48,000 | 43,106 synthesized (PENDING_DEPTH 24) | R08 sign-off |
+| Scan | 16 chains, one domain each | 16 chains, 11,556 flops, shift simulation passes; four-state reset check passes | R08 scan check |
+| Testbench quality | 90% lines and branches; mutants 85% / 70% | 100% / 100%; 29 of 30 and 18 of 20 by the one testbench | R08 sign-off |
 
 ## Building and testing
 
@@ -50,32 +51,32 @@ platform under `$FLOW_HOME`, Python 3 with KLayout's module, and Verilator.
 | `make layout` | clock trees, routing, fill and GDS |
 | `make bench` | every testbench run in the simulator |
 | `make layout-checks` | clock insertion and spread, SLVT share and the lane data sheet on the routed block |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make own-checks` | the checks above plus the scan shift simulation, the four-state reset check, the idle power ratio and the floorplan check |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
-| `make signoff` | the whole build from a clean checkout and the full sign-off with the project's own checks |
+| `make signoff` | the whole build from a clean checkout, the full sign-off, the project's own checks and the hand-off views |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of its inputs
 changes.
 
 ## Open items
 
-- The hand-off views built so far are the GDS, the routed netlist, the SPEF of the
-  clock report and the constraints; the block's LEF and Liberty are not built yet.
-- The whole sign-off has not been run by `make signoff` from a clean checkout.
-- Four of the 30 drawn mutants survive both benches (listed in run record R05); the
-  check passes at 26 of 30, and 70% of them are caught by the main bench alone, which
-  is what a release would count.
+- Three of the 30 drawn mutants survive the testbench (listed in run record R08
+  and argued in the verification note). Two change nothing at the ports, and
+  one needs 131,072 reads, longer than a run may take.
 - The command map and the link ECC matrix are the block's own; their agreement
   with the LPDDR5 standard's tables could not be checked here. The latency
   tables reset to values meant to match the standard, and software loads them.
-- The locked limits plan 96,000 cells against the statement of work's 48,000
-  (`signoff/pending`).
+- The locked limits plan 96,000 cells against the specification's 48,000
+  (`signoff/pending`, limits_cells).
 - The RTL's own assertions fire from a random start before the reset
   synchronizers have acted; the netlists, which carry no assertions, pass from
   random starts.
 - The bench bounds ALIGN_SLIPS only loosely around offset writes, where the
   specification leaves the instant of a register write free.
-- Hold in scan shift at FF has 2.0 ps of slack.
+- The Liberty views leave out path exceptions with `-through` or `-to` (only
+  crossings inside the block), and the block has not been timed flat inside a
+  top.
 
 ## Documents
 
