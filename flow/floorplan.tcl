@@ -33,10 +33,9 @@ if {[llength $macros] != 8} {
 }
 
 # CORE AND DIE
-# The macro row sets the width: four pairs, each two macros around a channel.
-# The height follows from the utilization in whole rows. The margin below the
-# core is chosen so that the core top, and with it every macro pin, lies on
-# the M4 track grid.
+# The boxes are settings. The macro row must still fit four pairs, each two
+# macros around a channel, and the core top, with it every macro pin, must lie
+# on the M4 track grid.
 foreach lib [$db getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
     set site [$lib findSite $site_name]
@@ -48,11 +47,17 @@ set macro_master_db [[lindex $macros 0] getMaster]
 set macro_width  [$macro_master_db getWidth]
 set macro_height [$macro_master_db getHeight]
 
-set core_sites [expr {int(ceil(4 * (2 * $macro_width + [dbu $pair_channel]) / double($site_width)))}]
-set core_width [expr {$core_sites * $site_width}]
-set core_area_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_rows [expr {int(round($core_area_target / [microns $core_width] / [microns $row_height]))}]
-set core_height [expr {$core_rows * $row_height}]
+lassign [lmap value $core_box {dbu $value}] core_llx core_lly core_urx core_ury
+lassign [lmap value $die_box {dbu $value}] die_llx die_lly die_urx die_ury
+set core_width  [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+
+if {$core_width % $site_width != 0 || $core_height % $row_height != 0} {
+  error "Floorplan: core box is not a whole number of sites and rows"
+}
+if {$core_width < 4 * (2 * $macro_width + [dbu $pair_channel])} {
+  error "Floorplan: core width [microns $core_width] um does not hold four macro pairs"
+}
 set aspect [expr {double(max($core_width, $core_height)) / min($core_width, $core_height)}]
 if {$aspect > $max_aspect} {
   error "Floorplan: aspect [format %.2f $aspect] exceeds $max_aspect"
@@ -60,22 +65,13 @@ if {$aspect > $max_aspect} {
 if {$core_height < $macro_height + 20 * $row_height} {
   error "Floorplan: core height [microns $core_height] um leaves no band under the macros"
 }
-
 set m4_pitch [[$tech findLayer M4] getPitch]
-set margin_rows [expr {[dbu $core_margin] / $row_height}]
-set bottom_rows $margin_rows
-while {(($bottom_rows + $core_rows) * $row_height) % $m4_pitch != 0} {
-  incr bottom_rows
+if {$core_ury % $m4_pitch != 0} {
+  error "Floorplan: core top [microns $core_ury] um is off the M4 track grid"
 }
-set core_llx [dbu $core_margin]
-set core_lly [expr {$bottom_rows * $row_height}]
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
-set die_urx  [expr {$core_urx + [dbu $core_margin]}]
-set die_ury  [expr {$core_ury + [dbu $core_margin]}]
 
 initialize_floorplan -site $site_name \
-  -die_area  [list 0 0 [microns $die_urx] [microns $die_ury]] \
+  -die_area  [list [microns $die_llx] [microns $die_lly] [microns $die_urx] [microns $die_ury]] \
   -core_area [list [microns $core_llx] [microns $core_lly] [microns $core_urx] [microns $core_ury]]
 source $platform_dir/openRoad/make_tracks.tcl
 apply_routing_settings

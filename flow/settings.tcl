@@ -27,10 +27,14 @@ set macro_lib    $platform_dir/lib/NLDM/$macro_master.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # FLOORPLAN
+# The outline is frozen with the RTL, at the boxes that 54% starting
+# utilization gave on the frozen netlist. A netlist that moves the utilization
+# out of the floorplan check's band needs a new outline, by plan decision.
+set die_box          {0 0 204.336 179.28}
+set core_box         {2.16 3.78 202.176 177.12}
 set core_utilization 0.54
 set pair_channel     16.56                  ;# between the two macros of a pair
 set macro_halo       1.08                   ;# 20 sites, leaves channel rows of 14.4 um
-set core_margin      2.16                   ;# die edge to core, 8 rows
 set site_name        asap7sc7p5t
 set tap_master       TAPCELL_ASAP7_75t_R
 set tap_distance     25

@@ -8,10 +8,12 @@ from collections import defaultdict, deque
 
 # TARGETS
 UTILIZATION = 0.54
-# The core height is rounded to whole rows of 0.27 um, which moves the
-# utilization by under 0.05 points on a core of about 170 um. Anything beyond
-# 0.2 points means the core was not sized from the netlist.
-UTILIZATION_TOLERANCE = 0.002
+# The outline is frozen, so the utilization follows the netlist. One row of
+# the core (200.016 x 0.27 um, 54 um2) is 0.16 points. The band allows half a
+# row for the rounding of the frozen outline and one row of cells for netlist
+# changes since the freeze. Beyond it the outline is a plan decision.
+UTILIZATION_TOLERANCE = 0.0025
+ROW_HEIGHT_UM = 0.27
 MACRO_MASTER = "fakeram_256x128"
 MACRO_COUNT = 8
 MACRO_ORIENTATIONS = {"N", "FN"}            # R0 and MY
@@ -25,7 +27,7 @@ LANE_CLOCKS = {"dq0_clk", "dq1_clk", "ca_clk"}
 LANES_NORTH_TO_SOUTH = ["dq0", "ca", "dq1"]
 SYNC_NAME = re.compile(r"\.(meta_q|sync_q)(\[\d+\])*(\$.*)?$")
 SETTINGS = [
-    "core_utilization", "macro_halo", "min_signal_layer", "max_signal_layer",
+    "die_box", "core_box", "core_utilization", "macro_halo", "min_signal_layer", "max_signal_layer",
     "scan_chain_domain", "macro_pair_regex", "macro_pair_order",
     "tech_lef", "cell_lefs", "macro_lefs",
 ]
@@ -241,14 +243,25 @@ def check_settings(check, settings):
     return {int(chain): domain for chain, domain in assignment.items()}
 
 
-def check_utilization(check, design, masters):
+def check_utilization(check, design, masters, settings):
     units = design["units"]
     core = core_box(design)
+    die = design["die"]
+    for name, box in (("die", die), ("core", core)):
+        expected = [round(float(value) * units) for value in settings[f"{name}_box"].split()]
+        check.expect(list(box) == expected,
+                     f"start: {name} box {' '.join(f'{value / units:g}' for value in box)} um "
+                     f"is the frozen outline")
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     cells = area_of(design, masters, is_standard)
     macros = area_of(design, masters, is_macro)
     taps = area_of(design, masters, is_tap)
     utilization = (cells + macros) / core_area
+    width_um = (core[2] - core[0]) / units
+    rows = round((core[3] - core[1]) / units / ROW_HEIGHT_UM)
+    sized_rows = round((cells + macros) / UTILIZATION / width_um / ROW_HEIGHT_UM)
+    print(f"note  start: {rows} rows frozen; sizing this netlist at {100 * UTILIZATION:.0f}% "
+          f"would give {sized_rows} rows ({sized_rows * ROW_HEIGHT_UM:.2f} um)")
     check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"start: utilization {100 * utilization:.2f}% of {core_area:.0f} um2 "
                  f"(cells {cells:.0f}, macros {macros:.0f}; with taps "
@@ -508,7 +521,7 @@ def main():
         settings = read_settings(root)
         masters = read_lef([settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split())
         chain_domains = check_settings(check, settings)
-        check_utilization(check, read_def(start), masters)
+        check_utilization(check, read_def(start), masters, settings)
         design = read_def(arguments.placed)
         macro_bottom = check_macros(check, design, masters, settings)
         check_pins(check, design, chain_domains, macro_bottom)
