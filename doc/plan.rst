@@ -152,9 +152,12 @@ the conflict check and the missing check). We planned 16 and chose the depth
 at the first synthesis (run record R01). At 16 the block had 39,426 cells, and
 each step of eight entries adds about 1,700, so no allowed depth reaches the
 planned 48,000. We set PENDING_DEPTH to 24, the nearest, which covers an L of
-46 CK. With the protocol-model fixes the block has 42,215 cells in the flat
-netlist (43,136 with module borders kept), 12% under the plan's estimate,
-which was made before the RTL existed. No function was added to close the gap.
+46 CK. The estimate of about 48,000 cells was made before the RTL existed.
+Our corrected estimate is the synthesized count of the frozen RTL, 43,106
+cells in the flat netlist (run R08), with nothing padded and no function cut.
+The size limit of sign-off (96,000 planned cells, judged at 1.5 times that) is
+a ceiling for the size check and not a second estimate, because synthesis
+settings alone move the count by about half.
 The one-cycle loop kept 45 ps of slack in the synthesis estimate and passes at
 sign-off.
 
@@ -555,8 +558,24 @@ from a report, a review or a failing test. Changes since the freeze:
   gating). The testbench check exit_skew failed without it: with the DQ lanes
   one CK apart, a read at tXP after 200 to 300 ns of power-down ended as a
   missing burst.
+- The assertions of the decoder, the pending table and the assembler start
+  once their domain's reset has been seen. From a random start they fired
+  before the core reset synchronizer had acted.
+- A record latency check at the top holds the pipeline's 8 cycles from the
+  last pair's pop to the record's transfer (see Throughput and pipeline). The
+  bench bounded the latency only from lane capture, which a pipeline two
+  stages too long still passed.
 
-The outline that 54% utilization gives on the frozen RTL is:
+The flags and registers of these checks drive nothing, so synthesis removes
+them and the netlist is unchanged.
+
+The outline is frozen with the RTL, at the boxes that 54% starting
+utilization gave on the frozen netlist (die_box and core_box in the flow
+settings). One row of the core is 54 um2, 0.16 points of utilization. The
+floorplan check fails when a netlist moves the utilization more than 0.25
+points from 54%, which is half a row for the rounding of the outline and one
+row of cells for changes since the freeze. A netlist beyond that needs a new
+outline, decided here with its reason.
 
 =========== =================== ===========
 Item        Width x height (um) Aspect

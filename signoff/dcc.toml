@@ -116,3 +116,9 @@ reason = "request fields held from the launch until the acknowledge returns, rea
 scheme = "qualified"
 from = ["u_apb.response_q"]
 reason = "response held by the core, loaded on the APB side after the acknowledge synchronizer"
+
+# FAULTS
+# One register stage more on the burst record path. The record latency check must fail the bench.
+[[fault]]
+patch = "signoff/faults/record_extra_stage.patch"
+fails = "bench"
