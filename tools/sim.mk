@@ -45,6 +45,40 @@ bench: $(BENCH_BIN)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# RANDOM STARTS
+# Every run again on the RTL from three random starts and from all ones, as sign-off runs the
+# netlists. The assertions must hold there too, so they are left on.
+RANDOM_DIR  := $(BENCH_DIR)/random
+RANDOM_BIN  := $(RANDOM_DIR)/obj/$(BENCH_TOP)
+RANDOM_STARTS := seed1:+verilator+rand+reset+2+verilator+seed+1 seed2:+verilator+rand+reset+2+verilator+seed+2 \
+                 seed3:+verilator+rand+reset+2+verilator+seed+3 ones:+verilator+rand+reset+1
+
+.PHONY: bench-random
+$(RANDOM_BIN): rtl/files.f $(BENCH_RTL) $(BENCH_SRC) $(BENCH_MODELS)
+	@mkdir -p $(RANDOM_DIR)
+	poppy verilate $(BENCH_OPTIONS) --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	  -Mdir $(RANDOM_DIR)/obj -o $(BENCH_TOP) -f rtl/files.f $(BENCH_MODELS) $(BENCH_SRC) \
+	  > $(RANDOM_DIR)/build.log 2>&1 || { tail -20 $(RANDOM_DIR)/build.log; exit 1; }
+
+bench-random: $(RANDOM_BIN)
+	@passed=0; failed=0; \
+	for start in $(RANDOM_STARTS); do \
+	  name=$${start%%:*}; options=$$(echo $${start#*:} | sed 's/+verilator/ +verilator/g'); \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(RANDOM_DIR)/$$run.$$name.log; \
+	    $(RANDOM_BIN) +test=$$run +period_ns=$(BENCH_PERIOD) $$options > $$log 2>&1; status=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|Assertion failed' $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      printf 'FAIL  %-14s %-6s %s\n' $$run $$name "$$(grep -m1 'BENCH FAIL\|Error\|Assertion' $$log)"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "random starts on the RTL: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # FOUR-STATE CHECK
 # Reset and a few accesses in four states. No control output may be unknown once the resets have
 # acted. xcheck-bad leaves the core reset out of the stimulus and must fail.
