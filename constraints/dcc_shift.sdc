@@ -42,6 +42,13 @@ set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 4000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
+# TRACE READY
+# trace_ready reaches the valid flags of the record unit's output and skid registers through
+# short paths. Both flags are scan flops, which take their scan input while scan_en is high, so
+# what trace_ready brings to D is never captured in this mode, and those two hold checks are left
+# out. Its hold to the record's data registers stays timed.
+set_false_path -hold -from [get_ports trace_ready] -to [get_pins {u_record.skid_valid_q*/D u_record.trace_valid_q*/D}]
+
 # RESETS
 # A reset pin sets its own synchronizer at once and is released through two flops, so it is
 # bounded from the pin instead of timed to a clock, and has no removal check.
