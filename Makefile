@@ -42,6 +42,9 @@ own-checks:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) power-ratio || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/pnr/3_place.def || status=1; \
+	python3 scripts/check_shift_exceptions.py --netlist $(BUILD)/pnr/6_final.v || status=1; \
+	$(MAKE) bench-random || status=1; \
+	$(MAKE) unit-picture || status=1; \
 	exit $$status
 
 power-ratio:
@@ -55,6 +58,15 @@ ci-signoff:
 
 early: $(BUILD)/pnr/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early
+
+# UNIT PICTURE
+# The placement and the routed layout with each unit in its own colour.
+PYTHON_EXE ?= python3
+.PHONY: unit-picture
+unit-picture: $(BUILD)/pnr/3_place.units.png $(BUILD)/pnr/6_final.units.png
+
+$(BUILD)/pnr/%.units.png: $(BUILD)/pnr/%.def scripts/unit_picture.py flow/settings.tcl
+	$(PYTHON_EXE) scripts/unit_picture.py $< $@
 
 # OWN CHECKS
 .PHONY: checks
