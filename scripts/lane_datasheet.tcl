@@ -26,6 +26,12 @@ proc worst_slack_from {port delay} {
   return $slack
 }
 
+proc pin_window {port period} {
+  return [list [expr {$period - [worst_slack_from $port max]}] [expr {-[worst_slack_from $port min]}]]
+}
+
+set phy_transition 40   ;# ps, at the lane clock and data pins alike
+
 # ONE CORNER
 # The margins come from the constraints as they stand, which give the PHY's
 # window at the pin. With the input delays then set to 0, the slacks give what
@@ -33,6 +39,20 @@ proc worst_slack_from {port delay} {
 # edge (period less setup slack) and held this long after it (less the hold
 # slack). Both include the clock uncertainty and the derates.
 if {[info exists ::env(PNR_REPORT_CORNER)]} {
+
+  # PIN CONSTRAINTS
+  # The functional constraints are read without their input driving cell, as
+  # for the hand-off views. Its delay would otherwise stand ahead of every lane
+  # clock and data pin, and the figures would not count from the pins.
+  file mkdir $report_dir
+  set channel [open $sdc_file]
+  set kept [lsearch -all -inline -not -regexp [split [read $channel] \n] {^set_driving_cell}]
+  close $channel
+  set sdc_file [file join $report_dir lane_datasheet.sdc]
+  set channel [open $sdc_file w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+
   load_corner $::env(PNR_REPORT_CORNER)
   foreach lane $lanes {
     set clock [get_clocks $lane_clock($lane)]
@@ -44,9 +64,19 @@ if {[info exists ::env(PNR_REPORT_CORNER)]} {
     set_input_delay -clock $clock -max 0 [get_ports $ports]
     set_input_delay -clock $clock -min 0 [get_ports $ports]
     foreach port $ports {
-      set setup [expr {$period - [worst_slack_from $port max]}]
-      set hold [expr {-[worst_slack_from $port min]}]
-      puts "ROW $lane $port $setup $hold [join $margin($port)]"
+      set window($port) [pin_window $port $period]
+    }
+
+    # PHY TRANSITION
+    set lane_pins [get_ports [concat $ports $lane_clock($lane)]]
+    set_input_transition $phy_transition $lane_pins
+    foreach port $ports {
+      set slow_window($port) [pin_window $port $period]
+    }
+    set_input_transition 0 $lane_pins
+
+    foreach port $ports {
+      puts "ROW $lane $port [join $window($port)] [join $margin($port)] [join $slow_window($port)]"
     }
   }
   exit 0
@@ -56,8 +86,10 @@ if {[info exists ::env(PNR_REPORT_CORNER)]} {
 set rows [rows_by_corner [info script]]
 set corners [dict keys $lib_corners]
 foreach row $rows {
-  lassign $row corner lane port setup hold setup_margin hold_margin
+  lassign $row corner lane port setup hold setup_margin hold_margin slow_setup slow_hold
   set sheet($lane,$port,$corner) [list $setup $hold $setup_margin $hold_margin]
+  lappend setup_moves($corner) [expr {$slow_setup - $setup}]
+  lappend hold_moves($corner) [expr {$slow_hold - $hold}]
   set ports($lane) [lsort -unique -dictionary [concat [expr {[info exists ports($lane)] ? $ports($lane) : {}}] [list $port]]]
 }
 
@@ -80,10 +112,11 @@ lappend text "Lane timing data sheet" [string repeat = 22] ""
 lappend text "The lane inputs are captured on the rising edge of their lane clock. The window\
 that each pin asks of the PHY was measured on the routed block ([file tail $report_def])\
 with extracted parasitics, one corner at a time, and holds the clock uncertainty\
-and the on-chip variation derates. Setup is the time before the edge at the lane\
-clock pin by which the data must be valid, and hold the time after that edge for\
-which it must stay. The margins are those left against the window that the\
-constraints give the PHY. Times are in ps." ""
+and the on-chip variation derates. The lane clock edge and the data edge are both\
+taken at the block's pins, and both are sharp (no input transition and no driving cell),\
+as in the hand-off views. Setup is the time before the clock edge by which the data\
+must be valid, and hold the time after that edge for which it must stay. The margins\
+are those left against the window that the constraints give the PHY. Times are in ps." ""
 
 set widths {5 6 6 6 13 12}
 lappend text "Summary" [string repeat - 7] ""
@@ -109,6 +142,19 @@ foreach lane $lanes {
   }
 }
 lappend text [rule $widths] ""
+
+lappend text "Input transition" [string repeat - 16] ""
+set moves {}
+foreach corner $corners {
+  set setup_range [lsort -real $setup_moves($corner)]
+  set hold_range [lsort -real $hold_moves($corner)]
+  lappend moves [format "setup by %+.1f to %+.1f ps and hold by %+.1f to %+.1f ps at %s" \
+    [lindex $setup_range 0] [lindex $setup_range end] [lindex $hold_range 0] [lindex $hold_range end] \
+    [dict get $corner_names $corner]]
+}
+lappend text "A transition of $phy_transition ps at the lane clock pin and at the data pins moves\
+[join $moves {, and }]. Unequal transitions at the clock and data pins move the figures\
+further, and the hand-off views' tables give them." ""
 
 foreach lane $lanes {
   set title "Lane $lane ($lane_clock($lane))"
