@@ -84,11 +84,17 @@ def liberty_view(text, corner):
         pins.add(match.group(1))
     for match in re.finditer(r"^\s*bus\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M):
         pins.add(match.group(1))
+    # Each output has an early and a late arc on the clock edge. Both are read,
+    # at the first entry of their rise and fall tables.
     clock_to_output = {}
     for match in re.finditer(r"pin\(\"?([^\")]+)\"?\)\s*\{\s*direction : output;(.*?)\n    \}", text, re.S):
-        first = re.search(r"timing_type : rising_edge;.*?cell_rise\(\w+\) \{\s*values\(\"([\d.]+)", match.group(2), re.S)
-        if first:
-            clock_to_output[match.group(1)] = float(first.group(1))
+        values = []
+        for arc in re.split(r"timing\(\)\s*\{", match.group(2))[1:]:
+            if re.search(r"timing_type : rising_edge;", arc):
+                values += [float(value) for value in
+                           re.findall(r"cell_(?:rise|fall)\(\w+\) \{\s*values\(\"([\d.]+)", arc)]
+        if values:
+            clock_to_output[match.group(1)] = (min(values), max(values))
     if not clock_to_output:
         fail(f"no clock-to-output arc in the {corner} view")
     return pins, clock_to_output
@@ -407,17 +413,20 @@ def main():
         if not buses <= pins | signal_pins:
             fail(f"the {corner} view lacks pins: {sorted(buses - pins)[:5]}")
         delays[corner] = clock_to_output
-        worst = max(clock_to_output.values())
-        print(f"views: {corner} {len(clock_to_output)} outputs, clock to output up to {worst:.1f} ps")
+        earliest = min(early for early, _ in clock_to_output.values())
+        latest = max(late for _, late in clock_to_output.values())
+        print(f"views: {corner} {len(clock_to_output)} outputs, clock to output {earliest:.1f} to "
+              f"{latest:.1f} ps")
 
     # A fast view with the slow corner's delays would hide hold misses at the
-    # top, so every output must be faster from SS to TT to FF.
+    # top, so every output must be faster from SS to TT to FF, early and late.
     for output in delays["SS"]:
         ordered = [delays[corner].get(output) for corner in CORNERS]
         if None in ordered:
             fail(f"{output} lacks an arc in a view")
-        if not ordered[0] > ordered[1] > ordered[2]:
-            fail(f"{output} clock to output is not ordered SS > TT > FF: {ordered}")
+        for edge in (0, 1):
+            if not ordered[0][edge] > ordered[1][edge] > ordered[2][edge]:
+                fail(f"{output} clock to output is not ordered SS > TT > FF: {ordered}")
 
     # Lane inputs against the data sheet
     check_lanes(folder, arguments.datasheet)
