@@ -111,10 +111,19 @@ layout-checks: $(PNR_DIR)/6_final.def
 	  >$(PNR_REPORTS)/clock_report.log 2>&1 || status=1; \
 	tail -n 20 $(PNR_REPORTS)/clock_report.log; \
 	python3 scripts/slvt_share.py $< || status=1; \
-	PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/lane_datasheet.tcl \
-	  >$(PNR_REPORTS)/lane_datasheet.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory $(PNR_REPORTS)/lane_datasheet.rst || status=1; \
 	tail -n 4 $(PNR_REPORTS)/lane_datasheet.log; \
 	exit $$status
+
+# The hand-off view check compares the views with the data sheet, so the sheet
+# is a file of its own that the views depend on.
+$(PNR_REPORTS)/lane_datasheet.rst: $(PNR_DIR)/6_final.def scripts/lane_datasheet.tcl scripts/timing_session.tcl \
+  $(PNR_SDC) flow/settings.tcl
+	@mkdir -p $(PNR_REPORTS)
+	@rm -f $@
+	PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/lane_datasheet.tcl \
+	  >$(PNR_REPORTS)/lane_datasheet.log 2>&1 || { tail -n 20 $(PNR_REPORTS)/lane_datasheet.log; exit 1; }
+	@test -f $@
 
 # PICTURE
 pnr-picture: $(PNR_DIR)/3_place.png $(PNR_DIR)/6_final.png
@@ -139,7 +148,7 @@ HANDOFF_RUN    = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(LAYPNR) -threads
 
 .PHONY: handoff
 $(HANDOFF_DIR)/views.stamp: $(PNR_LIBRARY) flow/handoff.tcl scripts/check_views.py \
-  $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_SDC) $(PNR_SHIFT_SDC) pnr-force
+  $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_REPORTS)/lane_datasheet.rst pnr-force
 	@mkdir -p $(HANDOFF_DIR)
 	@{ $(LAYPNR) -version; sha256sum $(filter-out pnr-force,$^); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
@@ -153,7 +162,7 @@ $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/views.stamp
 	grep -v '^set_driving_cell' $(PNR_SDC) >$(HANDOFF_DIR)/view.sdc
 	@$(call HANDOFF_RUN,abstract)
 	@$(foreach view,$(HANDOFF_VIEWS),$(call HANDOFF_RUN,$(view));)
-	python3 scripts/check_views.py $(HANDOFF_DIR) $(PNR_DIR)/6_final.def
+	python3 scripts/check_views.py $(HANDOFF_DIR) $(PNR_DIR)/6_final.def --datasheet $(PNR_REPORTS)/lane_datasheet.rst
 	@touch $@
 
 handoff: $(HANDOFF_DIR)/views.done
