@@ -28,9 +28,12 @@ include tools/tools.mk
 # measure, and writes the hand-off views. Each step runs even when an earlier one
 # fails, and the target fails at the end if any did.
 .PHONY: signoff own-checks power-ratio early ci-signoff
+# A release run applies the release bars, under which nothing may stand open.
+SIGNOFF_FLAGS ?= --release
+
 signoff: synth layout
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 6 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

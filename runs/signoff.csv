@@ -4,16 +4,16 @@ dcc,bench_idle_end_ns,10925
 dcc,bench_idle_start_ns,925
 dcc,bench_workload_end_ns,10725
 dcc,bench_workload_start_ns,725
-dcc,cell_area_um2,7933.05
+dcc,cell_area_um2,7933.14
 dcc,core_area_um2,34670.8
 dcc,die_area_um2,36633.4
-dcc,excepted_endpoints,9552
-dcc,exceptions,34
-dcc,hold_slack_ns,0.011317
+dcc,excepted_endpoints,9554
+dcc,exceptions,35
+dcc,hold_slack_ns,0.010722
 dcc,max_delays_ns,2.1389
 dcc,period_ns,0.8889
 dcc,power_mw,76.7921
-dcc,setup_slack_ns,0.039216
+dcc,setup_slack_ns,0.046875
 dcc,synth_cells,43106
 dcc,timed_endpoints,48988
-dcc,wire_length_um,439042
+dcc,wire_length_um,439043
