@@ -9,7 +9,7 @@ findings are R1 to R6. Every fix below is in the plan or the interface note,
 and no requirement was eased.
 
 Tests are named by their testbench run (``tb: test=NAME``) and other checks by
-their run. The status names the run that showed it (run record R08 of runs/).
+their run. The status names the run that showed it (run record R09 of runs/).
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
        through the FIFO. A prediction is a word index (CA index plus latency,
        with a per-lane offset register), and the match is exact.
      - tb: test=missing, tb: test=random
-     - passes (R08)
+     - passes (R09)
    * - F2
      - DMI carries DBI, the write mask or link ECC check bits depending on
        direction and mode. The lane undid DBI before the direction was known,
@@ -43,7 +43,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
        known from its command. The PHY presents write parity in the DMI
        field. DBI with link ECC cannot be carried and counts as unchecked.
      - tb: test=ecc
-     - passes (R08)
+     - passes (R09)
    * - F3
      - After a window base move clears the valid bits, a write indexed under
        the old base sets its valid bit at the SRAM stage. A later read of new
@@ -54,7 +54,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
        same cycle.
      - tb: test=shadow (base write in each cycle from -2 to 4 of a write,
        then a read of the new entry)
-     - passes (R08)
+     - passes (R09)
    * - F4
      - Writes must store corrected data, but correction ended after the
        planned SRAM stage. A later write stage met the next read at the
@@ -67,7 +67,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
      - tb: test=shadow (write with a single-bit error, read of the entry two
        cycles later), tb: test=missing (full-rate mismatch with a missing
        retire in the same cycle)
-     - passes (R08)
+     - passes (R09)
    * - F5
      - A core reset returns the mode-register shadow to its reset codes and
        every bank to closed, so predictions stay wrong until an MRW that a
@@ -78,7 +78,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
        until its next ACT. The mode-register shadow is loadable over APB.
      - tb: test=resets (ACT to a new row inside the reset, then writes and
        reads)
-     - passes (R08)
+     - passes (R09)
    * - F6
      - The core drops the lane enables just as the bus leaves power-down. The
        dropped enable reaches the CA gate after the one-cycle exit pulse, so
@@ -95,7 +95,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
        enable drop, once with trace_ready low, first command at tXP; step
        exit_skew with the DQ lanes one CK apart after 100 to 400 ns of
        power-down)
-     - passes (R08)
+     - passes (R09)
    * - F7
      - A faulty controller with a RD in every CA word makes about 1.4 records
        a core cycle against one leaving, so a mismatch record queued behind
@@ -104,10 +104,13 @@ their run. The status names the run that showed it (run record R08 of runs/).
      - Burst records have their own queue with priority at the output.
        Command records have a second queue and are merged into a count when
        it is nearly full.
-     - tb: test=faulty_stream, tb: test=backpressure
-     - passes (R08). The bench bounds the record at 14 core cycles plus one
-       lane cycle from the capture of the burst's last word, which includes
-       the FIFO crossing; the pipeline model shows trace_valid by cycle 8
+     - tb: test=faulty_stream, tb: test=backpressure, RTL check
+       record_within_latency in every run
+     - passes (R09). The RTL check counts 8 core cycles at most from the pop
+       of a burst's last pair to its record's transfer, and fails with one
+       register stage more (sign-off fault). The bench also bounds the
+       record at 14 core cycles plus one lane cycle from the capture of the
+       burst's last word
    * - F8
      - A toggle handshake between APB and the core falls out of step when one
        side is reset alone. After an odd number of accesses the other side
@@ -118,7 +121,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
        with pslverr while the core is in reset.
      - tb: test=apb_resets (APB write at each cycle from -3 to +3 around each
        reset edge, after odd and even access counts)
-     - passes (R08)
+     - passes (R09)
    * - F9
      - In shift one clock drives all five trees, so the crossings become
        same-clock paths and fail hold at FF by 20 to 85 ps. Exceptions
@@ -128,8 +131,9 @@ their run. The status names the run that showed it (run record R08 of runs/).
        both modes. Chains stay within one domain and no synchronizer stage
        is on a chain.
      - sign-off timing, mode shift, FF, and sign-off crossings
-     - passes (R08): shift hold at FF +12.7 ps, no endpoint on a
-       synchronizer or FIFO read register, crossings 12 of 12
+     - passes (R09): shift hold at FF +12.7 ps, no endpoint on a
+       synchronizer or FIFO read register, crossings 12 of 12. Every shift
+       hold exception is proved on the routed netlist by an own script
    * - F10
      - Meeting the SRAMs' 50 ps hold by clocking them early takes 25 ps at FF
        and 35 to 43 ps at SS, half the 80 ps skew budget, on the sinks
@@ -140,9 +144,9 @@ their run. The status names the run that showed it (run record R08 of runs/).
        write-enable pins.
      - own script: clock report (skew at SS over every sink, SRAM pins
        included), and sign-off timing, mode func, FF
-     - passes (R08): core skew 23.0 ps at SS over 9,816 flops and 8 SRAM pins
+     - passes (R09): core skew 23.0 ps at SS over 9,816 flops and 8 SRAM pins
        (SRAM pins 290 to 302 ps against a mean of 297 ps), hold at FF met
-       with +11.3 ps
+       with +10.7 ps
    * - F11
      - A lane reset while its root gate is closed sees no clock edge. The
        synchronous reset leaves the FIFO write pointer as it was while the
@@ -152,7 +156,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
        reset, and every enable resets to open.
      - tb: test=resets (each lane reset and core_rst_n pulsed with the gates
        closed, then exit and traffic)
-     - passes (R08)
+     - passes (R09)
    * - F12
      - With the lane inputs constrained from the mean register arrival, the
        flow sees no hold need and pads nothing. The PHY's window is at the
@@ -161,7 +165,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
      - The limits hold the lane inputs against the pin, and the constraints
        time them from the lane clock at its pin.
      - sign-off timing, mode func, SS and FF, and own script: lane data sheet
-     - passes (R08): lane hold margins at the pins 22.7 ps or more at SS and
+     - passes (R09): lane hold margins at the pins 28.9 ps or more at SS and
        FF (lane data sheet)
    * - R1
      - A write that the block does not capture still changes the memory. A
@@ -176,7 +180,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
        mode clear their valid bit at the SRAM stage. A CA or DQ lane reset
        flushes.
      - tb: test=shadow, tb: test=missing, tb: test=resets
-     - passes (R08)
+     - passes (R09)
    * - R2
      - The core stops its clock once the table and queues are empty, while a
        record still waits in the output register with trace_valid high. The
@@ -188,7 +192,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
        trace_valid low before it stops its clock.
      - tb: test=powerdown (entry with trace_ready low and a record waiting),
        tb: test=backpressure
-     - passes (R08)
+     - passes (R09)
    * - R3
      - The APB request synchronizer stood on the gated core branch. An access
        during power-down never reached the core, and apb_pready stayed low
@@ -197,7 +201,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
      - The request synchronizer is on the ungated branch, and a pending
        request opens the core gate.
      - tb: test=powerdown (APB reads and writes with the gates closed)
-     - passes (R08)
+     - passes (R09)
    * - R4
      - A CA reset restarts the CA word index while both DQ indices run on.
        The offsets set before then point at the wrong words, so good bursts
@@ -205,7 +209,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
      - high
      - A CA reset marks both DQ offsets stale until software writes them.
      - tb: test=resets
-     - passes (R08)
+     - passes (R09)
    * - R5
      - A reset entering another running domain was synchronized only on its
        release. Its assertion reaches synchronously reset logic at any point
@@ -215,7 +219,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
      - Each reset entering another domain passes a dcc_sync on the receiving
        clock, on assertion and release alike.
      - sign-off crossings, and tb: test=resets
-     - passes (R08) in simulation; the metastability of an asynchronous
+     - passes (R09) in simulation; the metastability of an asynchronous
        assertion cannot be shown in a zero-delay simulation and rests on the
        synchronizer structure, which sign-off's crossings check holds
    * - R6
@@ -228,7 +232,7 @@ their run. The status names the run that showed it (run record R08 of runs/).
      - The assembler pops both lanes together as aligned pairs, and cycle 0
        is counted from the later lane's last word.
      - tb: test=random (lane clock phases swept), tb: test=faulty_stream
-     - passes (R08)
+     - passes (R09)
 
 The design review also estimated core_clk insertion at 260 to 330 ps against
 the 350 ps limit. This is not a fault. The first clock tree

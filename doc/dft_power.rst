@@ -102,6 +102,23 @@ Building the bench takes about 10 s and the shift under a second. The simulation
 delays, so it proves the connections and the order of the chains, not shift timing, which the
 shift mode of the timing sign-off covers.
 
+Shift timing exceptions
+-----------------------
+
+In shift one scan clock drives all five trees, so the crossings become paths
+inside one clock. Their hold checks are left out in the shift constraints,
+and so are the two from trace_ready to the record unit's valid flags, whose
+repair had put a delay cell on the functional input. Each such exception
+needs a proof, which ``scripts/check_shift_exceptions.py`` gives on the routed
+netlist (``make own-checks``). Every endpoint of a shift hold exception must
+be either a scan flop whose Liberty next state ignores D while SE is high and
+whose SE is scan_en through buffers, or a flop on no chain whose output
+reaches no scan input, clock pin or port, and no clock gate but at the
+enable of one that scan_en holds open. On the layout of run R09 it proves all eight exceptions: 9,542
+scan flop endpoints and 39 synchronizer stages. It failed on netlist copies
+with one SE rewired, one scan flop swapped for a plain flop, and one
+synchronizer stage driving a scan input.
+
 Idle and full-load power
 ------------------------
 

@@ -8,8 +8,78 @@ lanes of its channel and its east edge toward the trace buffer and the APB
 interconnect. Port names and the registers are in the interface note, and the
 floorplan and budgets in the plan.
 
-Clocks and resets
------------------
+The figures below come from run R09, ``make signoff`` from a clean checkout
+of the release source (runs/r09_release.rst), unless a row names another
+run. A figure that rests on the SRAM's typical-only view is marked as an
+estimate.
+
+Outline and pins
+----------------
+
+The outline is frozen with the RTL. It is an input of the layout (die_box and
+core_box in the flow settings), and the floorplan check fails a layout whose
+boxes differ.
+
+============= ============================= ==================================
+Item          Box (um, lower left to upper  Size (um)
+              right)
+============= ============================= ==================================
+Die           0, 0 to 204.336, 179.28       204.336 x 179.28, 36,633 um2
+Core          2.16, 3.78 to 202.176, 177.12 200.016 x 173.34
+SRAM row      y 93.12 to 177.12, four pairs eight fakeram_256x128, pins on M4
+============= ============================= ==================================
+
+Signal pins lie on M4 and M6 on the west and east edges and on M5 on the
+south edge, all in the band under the SRAM row. Supply pins are the M9 straps
+(see Power). The LEF abstract blocks every layer in use over the die, so a
+top routes over the block only above M7 and reaches the pins at the edge.
+
+==================== ================= ===== ====== ================ ===================
+Interface            Pins              Side  Layers Span (um)        Order
+==================== ================= ===== ====== ================ ===================
+DQ0 lane             dq0_clk           west  M4     73.16
+DQ0 lane             dq0_rst_n         west  M4     54.92
+DQ0 lane             dq0_data[63:0]    west  M4/M6  57.52 to 89.49   interleaved
+DQ0 lane             dq0_dmi[7:0]      west  M4/M6  60.88 to 80.08   interleaved
+CA lane              ca_clk            west  M4     47.68
+CA lane              ca_rst_n          west  M4     53.00
+CA lane              ca_data[13:0]     west  M4/M6  44.84 to 50.12   interleaved
+CA lane              ca_cs             west  M4     45.61
+DQ1 lane             dq1_clk           west  M4     22.28
+DQ1 lane             dq1_rst_n         west  M6     28.56
+DQ1 lane             dq1_data[63:0]    west  M4/M6  11.79 to 37.93   interleaved
+DQ1 lane             dq1_dmi[7:0]      west  M4/M6  19.21 to 36.59   interleaved
+Core clock and reset core_clk          south M5     102.16
+Core clock and reset core_rst_n        south M5     104.17
+Trace stream         trace_data[127:0] east  M4/M6  38.41 to 86.89   interleaved
+Trace stream         trace_valid       east  M6     39.57
+Trace stream         trace_ready       east  M4     39.56
+APB                  apb_clk           east  M4     26.03
+APB                  apb_rst_n         east  M4     28.81
+APB                  apb_psel          east  M4     27.56
+APB                  apb_penable       east  M4     37.55
+APB                  apb_pwrite        east  M4     26.51
+APB                  apb_paddr[11:0]   east  M4/M6  4.11 to 37.52    interleaved
+APB                  apb_pwdata[31:0]  east  M4/M6  19.69 to 37.78   interleaved
+APB                  apb_prdata[31:0]  east  M4/M6  21.26 to 26.51   interleaved
+APB                  apb_pready        east  M6     27.54
+APB                  apb_pslverr       east  M6     26.90
+Scan                 scan_en           east  M6     174.10
+Scan                 scan_in[2:0]      west  M4/M6  4.11 to 54.83    falling bit with y
+Scan                 scan_in[15:3]     east  M6     97.87 to 171.02  falling bit with y
+Scan                 scan_out[2:0]     west  M4/M6  40.46 to 91.50   falling bit with y
+Scan                 scan_out[15:3]    east  M6     94.86 to 167.95  falling bit with y
+==================== ================= ===== ====== ================ ===================
+
+Spans are the y of the pin centres on the west and east edges and the x on
+the south edge. The layout places the pins of a bus in the order that its
+placement prefers, so bus bits are interleaved. The pin order note
+(doc/pins.rst, written by ``scripts/pin_table.py`` from the routed layout)
+lists every pin in edge order. The pin placer runs in every layout, so a new
+layout run may move pins along their edge. Pins are not fixed by a pin file.
+
+Clocks
+------
 
 ============= ========== ======================================================
 Clock         Frequency  Relation
@@ -27,41 +97,68 @@ in the block is synchronized. All five clocks must keep running while the bus
 is in power-down. The block stops its branches inside, and the idle power
 figure assumes running clocks at the pins.
 
-Each domain has a reset pin (core_rst_n, dq0_rst_n, dq1_rst_n,
-ca_rst_n, apb_rst_n), active low and asynchronous. The resets may be asserted
-in any order and alone. A reset is held low for at least 20 ns (two apb_clk
-cycles) with the clocks of its domain running, so that each domain that sees
-it through a synchronizer catches it. After a core, CA or DQ lane reset,
-software sets the block up again as the interface note's section Setting up
-describes.
+In shift the tester drives one scan clock at 100 MHz into all five clock
+pins. There is no clock mux in the block.
 
-PHY
----
+Lane window
+-----------
 
-The PHY owes the block the following.
+Each lane word is launched on the rising edge of its lane clock. The block is
+built for a PHY whose data is valid no later than 500 ps after that edge at
+the block's pins and changes no earlier than 80 ps after it. That leaves
+750 ps of setup and 80 ps of hold at each pin. The lane timing data sheet
+(doc/lane_datasheet.rst, written by ``make layout-checks``) gives what each
+pin needs at SS and FF, measured on the routed block with extracted
+parasitics, the sign-off derates and the clock uncertainty (35 ps setup,
+8 ps hold). The clock edge and the data edge are both taken at the block's
+pins and are sharp, as in the Liberty views.
 
-- Each lane word is launched on the rising edge of its lane clock. At the
-  block's pins it is valid no later than 500 ps after that edge and changes no
-  earlier than 80 ps after it.
-- A DQ word holds eight beats of one byte lane, beat b in data bits
-  [8b+7:8b] and its DMI bit in dmi bit b, in bus order.
-- DMI is passed as it appeared on the bus. For reads with DBI, bit b = 1 means
-  beat b is inverted.
-- With write link ECC on, the PHY places the write parity that the controller
-  sends on RDQS_t in the DMI field of the lane word whose data it protects,
-  check bit j in DMI bit j.
-- A CA word holds one CK cycle of CA on both edges in ca_data[13:0], with
-  ca_cs high on the first word of a command. The bits must lie where the
-  block's command map expects them (interface note, section Commands). That
-  map is an open item until it is checked against the standard.
-- The lane clocks run without a break. A lane clock that stops shows up as
-  ALIGN_SLIPS and missing bursts.
-- The PHY reports, for one CK cycle of the bus, the number of lane clock
-  cycles since each lane's reset ended for the words of that cycle. Software
-  sets the DQ offsets from it (interface note, section Setting up). The report
-  also gives how many CK the DQ words reach the block after the CA word of the
-  same cycle. With 16 table entries the block follows RL 17 at the full bus
-  rate with up to 13 CK of that difference.
+======== ======= ================ ================ ================
+Lane     Corner  Setup required   Hold required    Margin (setup,
+                 (ps)             (ps)             hold, ps)
+======== ======= ================ ================ ================
+dq0      SS      114.4            33.6             635.6, 46.4
+dq0      FF      54.4             34.1             695.6, 45.9
+ca       SS      62.1             51.1             687.9, 28.9
+ca       FF      31.2             44.1             718.8, 35.9
+dq1      SS      109.2            37.4             640.8, 42.6
+dq1      FF      52.4             34.9             697.6, 45.1
+======== ======= ================ ================ ================
+
+The PHY must hold its 500 ps and 80 ps at every pin and corner. The tightest
+lane is ca at SS, with 28.9 ps of hold to spare. A transition of 40 ps at both
+the clock and the data pins raises setup by up to 6 ps and lowers hold by up
+to 4 ps. Unequal transitions move the figures further, and the Liberty views'
+tables give them. The hand-off view check requires the views and the data
+sheet to agree within 4.0 ps at every lane pin, because the views' SPEF holds
+8.5% more capacitance than the data sheet's extraction. On run R09 they agree
+within 3.3 ps.
+
+Resets
+------
+
+Each domain has a reset pin (core_rst_n, dq0_rst_n, dq1_rst_n, ca_rst_n,
+apb_rst_n), active low and asynchronous. Its assertion acts at once inside
+its own domain, and its release passes two flops of that domain's clock. The
+resets may be asserted in any order and alone. A reset is held low for at
+least 20 ns (two apb_clk cycles) with the clocks of its domain running, so that
+each domain that sees it through a synchronizer catches it. What a reset of one
+domain does at the ports is in the interface note (section Resets). In short:
+
+- A DQ lane reset stops that lane's capture, discards both DQ lanes' words in
+  the core, clears the pending table and flushes the shadow. Software writes
+  the lane's DQ offset once the reset has ended.
+- A CA reset makes every bank unknown, clears the pending table and flushes
+  the shadow. Software writes both DQ offsets once it has ended.
+- A core reset holds trace_valid low and ends every APB access at once with
+  apb_pslverr set. The registers return to their reset values.
+- An APB reset leaves traffic, records and counters alone. An access that it
+  cuts may or may not have taken effect in the core.
+
+After a core, CA or DQ lane reset, software sets the block up again as the
+interface note's section Setting up describes. There is no required order
+between the five resets at power-up, because every crossing is synchronized
+in both directions.
 
 Trace buffer
 ------------
@@ -79,10 +176,37 @@ east edge.
 
 A mismatch record must reach the trace buffer within 10 core cycles of the
 burst's last word leaving its lane FIFO, without backpressure, because the
-pre-trigger window is sized to it. The block's pipeline gives trace_valid by
-cycle 8 with trace_ready high. With trace_ready low, burst records are queued
-(about 28 core cycles at the full bus rate with every burst failing) and then
-dropped, and the next record that leaves carries the drop count.
+pre-trigger window is sized to it. The block gives it in 8 cycles, counted
+from the pop of the last word pair to the record's transfer, which a check
+in the RTL holds in every testbench run. With trace_ready low, burst records
+are queued (about 28 core cycles at the full bus rate with every burst
+failing) and then dropped, and the next record that leaves carries the drop
+count.
+
+PHY
+---
+
+Besides the lane window, the PHY owes the block the following.
+
+- A DQ word holds eight beats of one byte lane, beat b in data bits
+  [8b+7:8b] and its DMI bit in dmi bit b, in bus order.
+- DMI is passed as it appeared on the bus. For reads with DBI, bit b = 1 means
+  beat b is inverted.
+- With write link ECC on, the PHY places the write parity that the controller
+  sends on RDQS_t in the DMI field of the lane word whose data it protects,
+  check bit j in DMI bit j.
+- A CA word holds one CK cycle of CA on both edges in ca_data[13:0], with
+  ca_cs high on the first word of a command. The bits must lie where the
+  block's command map expects them (interface note, section Commands). That
+  map has not been checked against the standard's tables.
+- The lane clocks run without a break. A lane clock that stops shows up as
+  ALIGN_SLIPS and missing bursts.
+- The PHY reports, for one CK cycle of the bus, the number of lane clock
+  cycles since each lane's reset ended for the words of that cycle. Software
+  sets the DQ offsets from it (interface note, section Setting up). The report
+  also gives how many CK the DQ words reach the block after the CA word of the
+  same cycle. With its 24 table entries the block follows a read or write
+  latency plus that difference of up to 46 CK at the full bus rate.
 
 APB
 ---
@@ -97,91 +221,139 @@ of wait states.
 Scan
 ----
 
-The scan ports are scan_en, scan_in[15:0] and scan_out[15:0]. Chains 0 to 2
-belong to the dq0, ca and dq1 lanes and have their pins on the west edge.
-Chain 3 belongs to the APB domain and chains 4 to 15 to the core, with their
-pins and scan_en on the east edge.
+The scan ports are scan_en, scan_in[15:0] and scan_out[15:0]. Every chain
+stays in one clock domain. The chains are stitched by location after
+placement, so their lengths come with the layout. Those of run R09:
 
-In shift the tester drives one scan clock at 100 MHz into all five clock pins
-and holds scan_en high, which also opens the clock gates in the block. The
-block is built for 40% of the 10 ns period (4 ns) of input and output delay on
-the scan ports. The chain lengths and their polarity come with the stitched
-netlist.
+=========== ========== ===================== =====
+Chain       Domain     Flops                 Pins
+=========== ========== ===================== =====
+0           dq0_clk    749                   west
+1           ca_clk     218                   west
+2           dq1_clk    749                   west
+3           apb_clk    76                    east
+4 to 15     core_clk   813 or 814, 9,764     east
+=========== ========== ===================== =====
+
+The chains hold 11,556 flops. Every scan flop drives the next from QN, so a
+bit is inverted at each flop. build/pnr/scan_chains.txt lists the flops of
+each chain in shift order. The 92 flops of the reset and crossing
+synchronizers are on no chain.
+
+To shift, the tester holds scan_en high, which selects the scan input of
+every scan flop and opens every clock gate, and drives the scan clock into
+all five clock pins. The resets are held inactive. There is no other test
+mode pin. The block is built for 40% of the 10 ns period (4 ns) of input and
+output delay on the scan ports and on every functional port in shift.
+A shift simulation of the routed netlist (``make scan-sim``) flushes every
+chain.
 
 Power
 -----
 
-The block's supply rails are fed from bump points on its M9 at a pitch of
-about 40 um for each rail. The specification's limit of 3% static drop per
-rail (21 mV at 0.7 V) is taken by the block alone as one level. If the block
-is placed under a chip-level grid instead, the chip's drop down to the block's
-M9 comes out of the same budget, and the two levels must divide it.
+========================= =============== ============== =================
+Window (10 us)            Standard cells  SRAMs          Total
+========================= =============== ============== =================
+Full load (workload run)  27.444 mW       49.348 mW      76.792 mW
+Idle (bus in power-down)  0.514 mW        25.031 mW      25.545 mW
+========================= =============== ============== =================
+
+The figures are sign-off's power check on the routed netlist at TT with the
+workload's activity. The SRAM column is an estimate: it is the macro's
+typical-only Liberty (0.13 mW of leakage each, and about 3.0 mW of internal
+power each at full load) plus the 3 mW per macro that the specification
+assumes, which sign-off adds in both windows.
+
+The supply rails VDD and VSS are fed from bump points on the block's M9 straps,
+each rail at a pitch of 40 um in x and y (20 points each, VDD at x = 12.16 +
+40k, VSS at x = 32.16 + 40k, y = 12.97 + 40j for VDD and 32.97 + 40j for VSS).
+The static drop signed off is 2.46% on VDD and 2.21% on VSS (17.2 and
+15.5 mV of 0.7 V), against the 3% limit, with 3 mW per SRAM macro. The limit is taken by the block alone. If
+the block is placed under a chip-level grid instead of its own bumps, the
+chip's drop down to the block's M9 comes out of the same 3%, and the two
+levels must divide it.
+
+Constraints at the top
+----------------------
+
+The block was signed off with two modes, whose constraint files come with the
+views. A top that places the block must hold the same budgets at the
+block's pins.
+
+=================== ==========================================================
+Mode and ports      Budget at the block's pins
+=================== ==========================================================
+func, clocks        core_clk 888.9 ps, lane clocks 1,250 ps, apb_clk 10 ns;
+                    uncertainty 25 ps (core, APB) and 35 ps (lanes) for setup,
+                    8 ps for hold
+func, lane inputs   valid by 500 ps and held past 80 ps after the lane clock
+                    edge at its pin
+func, trace stream  445 ps of output delay and 445 ps of input delay
+                    (trace_ready), from the mean clock arrival at the block's
+                    port registers, 0 ps for hold
+func, APB           4 ns of input and output delay from the mean arrival of
+                    apb_clk, 0 ps for hold
+func, resets        1,250 ps from the pin, no removal check (asynchronous)
+shift               one 10 ns scan clock on all five clock pins, scan_en held
+                    at 1, 4 ns on every scan and functional port
+=================== ==========================================================
+
+The constraints' exceptions inside the block (the crossings and, in shift,
+the hold checks that scan_en makes irrelevant) name instance pins relative
+to the block. A top that times the block flat must read them with the
+block's instance path in front. The Liberty views need none of them.
 
 Views
 -----
 
 ``make handoff`` builds the hand-off views from the routed block into
-``build/handoff``. The target ``make signoff`` builds them too.
+``build/handoff``, and ``make signoff`` builds them too. All come from the
+routed database of the same run, which for release 1.0 is run R09.
 
-============== ==================================================
-View           Content
-============== ==================================================
-GDS            Layout, standard cells and SRAMs merged (``dcc.gds``)
-LEF            Abstract with pins, supply pins on M9 and every
-               layer in use blocked over the die (``dcc.lef``)
-Liberty        Timing views at SS, TT and FF (``dcc_SS.lib`` and
-               the others), functional mode
-Netlist        Routed gate netlist with scan stitched, without
-               taps and fill (``dcc.v``)
-SPEF           Parasitics extracted with the kit's rules (``dcc.spef``)
-SDC            Constraints of the modes func and shift
-============== ==================================================
+============== ======================== ==================================================
+View           File                     Use and how it is made
+============== ======================== ==================================================
+GDS            ``dcc.gds``              Layout, standard cells and SRAMs merged
+LEF            ``dcc.lef``              Abstract for the top's floorplan and routing:
+                                        pins, supply pins on M9, every layer in use
+                                        blocked over the die
+Liberty        ``dcc_SS.lib``,          Timing views at SS, TT and FF, functional mode,
+               ``dcc_TT.lib``,          each written in a session with only its own
+               ``dcc_FF.lib``           corner loaded
+Netlist        ``dcc.v``                Routed gate netlist with scan stitched, without
+                                        taps and fill, for the top's timing and LVS
+SPEF           ``dcc.spef``             Parasitics of the routed block for a flat timing
+                                        of the top
+SDC            ``dcc_func.sdc``,        Constraints of the modes func and shift, with the
+               ``dcc_shift.sdc``        port budgets above
+============== ======================== ==================================================
 
-Each Liberty view is written in a timing session with only its own corner's
-libraries loaded. With the slow and fast libraries in one session, the fast
-view takes the slow clock-to-output delays and hides hold misses at the top.
-The views are timed from the functional constraints without the input
+The kit has one set of extraction rules, so sign-off's slow, typical and fast
+corners read the same parasitics, and one SPEF serves all three. It is
+extracted by the layout tool. On run R08 it held 8.5% more total capacitance
+than sign-off's own extraction of the same layout (73.4 against 67.7 pF), so
+timing on the hand-off SPEF is slightly pessimistic against sign-off.
+
+The Liberty views are timed from the functional constraints without the input
 driving cell, because its delay would otherwise count into every arc. Clocks
 are propagated through the built trees, so the arcs include the insertion
-delay. The kit's extraction rules hold one model, so one SPEF serves all
-corners. The view writer leaves out path exceptions with ``-through`` or
+delay. Every timing figure of the views rests partly on the SRAM's
+typical-only view with its 10% derate, so paths through the macros are
+estimates. The view writer leaves out path exceptions with ``-through`` or
 ``-to``. In this block those cover only crossings between registers inside
 it, which no arc of a view holds, and the reset ports' exceptions are kept.
+The views hold no shift-mode arcs: a top that times shift uses the netlist,
+the SPEF and dcc_shift.sdc.
 
 A check of the views (``scripts/check_views.py``) compares the abstract's
-size and pins with the final DEF and requires every output's clock-to-output
-delay to fall from SS to TT to FF. On the routed block of run R08 the views
-have 415 pins and 177 timed outputs, and the longest clock-to-output delay is
-487.7 ps at SS, 340.9 ps at TT and 257.4 ps at FF. Given the SS view in place
-of the FF view, the check fails.
+size and pins with the final DEF, requires every output's clock-to-output
+delay to fall from SS to TT to FF, and compares the setup and hold of every
+lane pin in the SS and FF views with the lane data sheet. On run R09 the
+views have 415 pins and 177 timed outputs, whose clock-to-output delays span
+278.6 to 514.7 ps at SS, 191.2 to 357.6 ps at TT and 142.1 to 268.9 ps at
+FF, early arc to late.
 
-The routed block of run R08 measures 204.34 x 179.28 um. Pin positions are in
-its DEF.
-
-Lane timing data sheet
-----------------------
-
-The data sheet gives the setup and hold that each lane requires at its pins,
-at SS and FF, measured on the routed block with extracted parasitics and the
-sign-off derates. For each lane the setup required is the largest
-``D + s - L`` over its capture flops plus 35 ps of uncertainty, and the hold
-required is the largest ``L + h - D`` plus 8 ps. D is the data path from the
-pin, L the clock insertion from the lane clock pin, and s and h the flop's
-setup and hold. The PHY's window offers 750 ps of setup (1,250 - 500) and
-80 ps of hold.
-
-The figures below come from the routed block of run R08, in ps. The full
-table by pin is in the lane data sheet note, which the lane data sheet script
-writes (``make layout-checks``).
-
-======== ======= ================ ================ ================
-Lane     Corner  Setup required   Hold required    Margin (setup,
-                                                   hold)
-======== ======= ================ ================ ================
-dq0      SS      109.2            42.7             640.8, 37.3
-dq0      FF      53.9             37.9             696.1, 42.1
-ca       SS      60.8             57.3             689.2, 22.7
-ca       FF      33.8             46.6             716.2, 33.4
-dq1      SS      104.2            46.7             645.8, 33.3
-dq1      FF      52.0             38.7             698.0, 41.3
-======== ======= ================ ================ ================
+The block is one level with no hardened block inside, so there is no
+hierarchy of its own to time flat. A top that places it times it through
+these views or flat with the netlist and SPEF. Flat timing inside a top was
+not run here.

@@ -107,7 +107,11 @@ Results
 -------
 
 The run below is ``make model`` on the 15-core build machine with two
-threads.
+threads, on a clean clone of the release 1.0 source (commit f4b3794). The
+models are written by hand and read no RTL, so the run shows that their
+rules still hold at the sizes above, with the same state counts as their
+first run. It says nothing about the RTL's own agreement with them, which
+the testbench checks.
 
 .. list-table::
    :header-rows: 1
@@ -121,16 +125,27 @@ threads.
    * - dcc_protocol
      - 5,272,476
      - 92,458,164
-     - 173 s
+     - 174 s
      - no error
    * - dcc_pipeline
      - 646,210
      - 23,263,560
-     - 86 s
+     - 77 s
      - no error
 
 The command and burst model uses more than half of the 300 s limit, so a
 model that grows must be cut down again.
+
+The models leave out:
+
+- the core clock gate, power-down and the DQ read-side flush when the gate
+  reopens (the powerdown run of the testbench covers them),
+- the lane FIFOs and every clock crossing, since pairs arrive as events,
+- APB and the register file, beyond the writes that flush or move the window,
+- trace_ready low, record drops and the drop count (the backpressure run),
+- the data path itself: DBI, link ECC correction and the 256-bit compare,
+  which the model reduces to one bit,
+- counters, the command records other than their queue, and scan.
 
 We made a broken variant of each fix under ``build/model/variants/`` and saw
 each one fail. The variants are not kept in the repository.

@@ -323,6 +323,29 @@ the testbench before the change.
 
 The latency bound is one lane cycle plus 14 core cycles (13.69 ns).
 
+Record latency
+--------------
+
+The specification counts a mismatch record's latency from the burst's last
+word pair leaving its lane FIFO, which the bench cannot see. The bench's
+bound above starts at lane capture, and a pipeline two stages too long still
+passes it. A check in the RTL top (``record_within_latency``) therefore counts
+core cycles from the pop of a burst's last pair to its record's transfer with
+trace_ready high, for every found burst whose window saw trace_ready high, in
+every run. It holds the pipeline's own 8 cycles rather than the 10 that the
+trace buffer allows, so that one stage too many fails.
+
+The worst count is 8 cycles. We measured it on a copy of the RTL with the
+bound lowered: at 7 the check fails in eight runs (resets, ecc, shadow,
+missing, random, faulty_stream, powerdown and modes), and at 8 every run
+passes. Of the other runs, workload, idle and apb_resets make no burst record,
+and in backpressure every burst record saw trace_ready low between its pop
+and its transfer, so the check judges none there.
+
+The sign-off fault ``signoff/faults/record_extra_stage.patch`` adds one
+register stage on the burst record path. With it the same eight runs fail on
+the check, and the bench without the check passes all twelve.
+
 Misses
 ------
 
@@ -366,15 +389,14 @@ synthesized netlist and on the final routed netlist from three random starts
 Liberty and no delays, built as the sign-off builds them from the netlists of
 the last full sign-off. The longest, modes on the routed netlist, took 10.8 s.
 
-The same 48 starts passed on the RTL, built with ``--x-initial unique
---x-assign unique`` and run with ``+verilator+rand+reset+2
-+verilator+seed+N`` (or ``+verilator+rand+reset+1``). There the RTL's own
-assertions in dcc_pending_table fire at time 0 from seed 1, before the core
-reset synchronizer has been set, so those runs use ``+verilator+noassert``.
-
-With exit_skew in it, powerdown passes on the RTL from seeds 1 to 3 and from
-all ones, and so does exit_skew alone, built by the bench check above. Neither
-has been run on the netlists since.
+The same 48 starts pass on the RTL with its assertions on (``make
+bench-random``, built with ``--x-initial unique --x-assign unique`` and run
+with ``+verilator+rand+reset+2 +verilator+seed+N`` or
+``+verilator+rand+reset+1``). The assertions of the decoder, the pending
+table and the assembler, and the record latency check, start once the core
+reset has been seen. Before that change, all twelve runs failed from seed 2
+at 200 ps on a pending table assertion, because the core reset synchronizer
+had not yet acted.
 
 Before the trace monitor waited for the reset, random and all-ones starts
 failed at 200 ps with ``trace_valid high in core reset``, because the first
@@ -384,13 +406,13 @@ failure from seeds 1 and 2 and from all ones.
 Coverage and mutants
 --------------------
 
-The figures come from the sign-off's bench, coverage and mutant checks
-(``signoff run signoff/dcc.toml --only bench,coverage,mutants``, written to
-``build/signoff/tb2_mut``), which all pass with this bench alone (there is no
-second bench). Coverage reaches 100% of lines (861 of 861) and of branches
-(334 of 334). The mutant check catches 29 of 30 mutants over all modules
-(96.7%, one more set aside as a clock gate's test pin) and 18 of 20 in
-control logic (90%), in 318 s. The mutants that the directed steps fail on
+The figures come from the sign-off's bench, coverage and mutant checks of
+run R09 (the whole sign-off of the release source), which all pass with this
+bench alone (there is no second bench). Coverage reaches 100% of lines (893
+of 893) and of branches (349 of 349), the record latency check and the
+assertions' reset flags included. The mutant check catches 29 of 30 mutants
+over all modules (96.7%, one more set aside as a clock gate's test pin) and
+18 of 20 in control logic (90%). The mutants that the directed steps fail on
 are listed under Directed steps. The same three survive as before.
 
 - rtl/dcc_async_fifo.sv:169, bit 0 of ``level - 1`` stuck at 0 in DQ1's

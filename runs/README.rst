@@ -93,6 +93,15 @@ macros.
      - 0
      - 0 (deck)
      - 7,933
+   * - R09
+     - f4b3794
+     - make signoff, clean checkout, release bars, SIGNOFF PASS (release 1.0)
+     - +46.9
+     - 0
+     - +10.7 (func, FF)
+     - 0
+     - 0 (deck)
+     - 7,933
 
 Records:
 
@@ -105,3 +114,5 @@ Records:
 - ``r07_clean_checkout.rst``: the whole build and sign-off from a clean checkout
 - ``r08_clean_signoff.rst``: the same after the power-down fix, one testbench and
   the two-round ECO, with the hand-off views
+- ``r09_release.rst``: release 1.0, after the frozen outline, the record latency
+  check and the shift exception on trace_ready
