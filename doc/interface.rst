@@ -697,10 +697,10 @@ crosses into the core by a four-phase request and acknowledge, so
 apb_pready is low in the access phase until the core has answered. The
 number of wait states follows from the synchronizers and from waking the
 core clock (see Power-down), and is not fixed. Software and the testbench
-accept any number. apb_pslverr is 1 only while the core is in reset (see
-Resets). Unmapped addresses read 0, ignore writes and give no error. Bits not
-listed below read 0 and ignore writes, and writes to read-only registers are
-ignored.
+accept any number. apb_pslverr is 1 for an access while the core is in reset
+(see Resets) and for an access to an unmapped address (see Decode errors).
+Bits not listed below read 0 and ignore writes, writes to read-only registers
+are ignored and reads of write-only registers return 0, all without an error.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -804,6 +804,44 @@ ignored.
 Entry c of a table is at its base plus 4c, and the reset values are those of
 the latency table above. The stale flags are 1 after a core reset.
 
+Decode errors
+~~~~~~~~~~~~~
+
+*Changed in release 1.1.* In release 1.0 an access to an unmapped address
+read 0, was ignored and completed without an error.
+
+A word address (``apb_paddr[11:2]``) is mapped when the register table above
+lists it, a table or counter row counting each of its words. Every other word
+address in the 4 KB space is unmapped. An access, read or write, to an
+unmapped address:
+
+* completes with ``apb_pslverr = 1`` in its completing cycle, the cycle
+  with ``apb_pready = 1``;
+* reads 0 (``apb_prdata = 0`` in that cycle) and has no effect: no register,
+  counter, flush, table entry or mode-register shadow changes;
+* is answered by the APB side from the address alone, without a request to
+  the core. It takes no wait state: apb_pready is 1 in its first access
+  phase.
+
+Because the answer does not depend on the core, it is the same in every state
+of the block:
+
+* During power-down an unmapped access does not restart the core clock. The
+  core stays stopped and the access completes with the error at once.
+* While the core is in reset, and in the three apb_clk cycles after
+  core_rst_n rises, an unmapped access completes as above, which is also what
+  the core reset gives an access (see Resets).
+* During a DQ or CA lane reset, and in the first apb_clk cycle after it ends,
+  an unmapped access completes as above.
+* During an APB reset, apb_pready, apb_pslverr and apb_prdata are 0 as for any
+  access. An unmapped access that starts in the first apb_clk cycle after
+  apb_rst_n rises waits, as any access does, until the APB side's reset
+  synchronizer has released, and then completes with the error in its next
+  access phase.
+
+Mapped addresses behave as in release 1.0, read-only and write-only registers
+included, and so do the core-reset error and every reset.
+
 Counters
 ~~~~~~~~
 
@@ -885,8 +923,9 @@ when the level clears, and the DQ lanes capture again a few cycles later (see
 the plan, section Power and clock gating). The first data after an exit comes at
 least tXP plus WL (RL for a read) after PDX, and test=powerdown checks that it is captured.
 
-An APB access during power-down restarts the core clock and completes, with
-more wait states. A record that cannot leave because trace_ready is low keeps
+An APB access to a mapped address during power-down restarts the core clock
+and completes, with more wait states. An access to an unmapped address does
+not restart it (see Decode errors, changed in release 1.1). A record that cannot leave because trace_ready is low keeps
 the core clocked until it has gone.
 
 Resets
@@ -931,9 +970,11 @@ Core reset
   After the reset ends, the core runs from its reset state. A CA word in the
   first five lane clock cycles after core_rst_n rises may be lost, because the
   lanes see the core leave reset through a synchronizer. Later words are
-  captured. An APB access that starts within three apb_clk cycles after
-  core_rst_n rises may complete with ``apb_pslverr = 1`` and no effect, or
-  normally. Later accesses complete normally. trace_valid stays low until the
+  captured. An APB access to a mapped address that starts within three
+  apb_clk cycles after core_rst_n rises may complete with
+  ``apb_pslverr = 1`` and no effect, or normally. Later accesses complete
+  normally. An access to an unmapped address always completes with the error
+  (release 1.1, see Decode errors). trace_valid stays low until the
   first record.
 
 APB reset
@@ -943,7 +984,8 @@ APB reset
 
   After the reset ends, an access that starts in the first apb_clk cycle waits
   (apb_pready low) until the APB side's reset synchronizer has released, and
-  then completes normally.
+  then completes normally, or with ``apb_pslverr = 1`` at an unmapped address
+  (release 1.1).
 
 A stale flag is held set in each cycle in which the core sees a reset that
 sets it, so a DQn_OFFSET write that reaches the core during such a reset
