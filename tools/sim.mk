@@ -4,13 +4,15 @@
 # model are added here because sign-off brings its own.
 
 BENCH_DIR    ?= $(BUILD)/bench
+BENCH_LIST   ?= rtl/files.f
+BENCH_TB_DIR ?= tb
 BENCH_TOP    := dcc_tb
-BENCH_SRC    := tb/dcc_model.sv tb/dcc_tb.sv
+BENCH_SRC    := $(BENCH_TB_DIR)/dcc_model.sv $(BENCH_TB_DIR)/dcc_tb.sv
 BENCH_MODELS := sim/fakeram_256x128.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_RUNS   := workload idle resets apb_resets ecc shadow missing random faulty_stream backpressure powerdown modes
+BENCH_RUNS   ?= workload idle resets apb_resets ecc shadow missing random faulty_stream backpressure powerdown modes
 BENCH_PERIOD := 0.8889
 BENCH_BIN    := $(BENCH_DIR)/obj/$(BENCH_TOP)
-BENCH_RTL     = $(shell cat rtl/files.f 2>/dev/null)
+BENCH_RTL     = $(shell cat $(BENCH_LIST) 2>/dev/null)
 
 # Sign-off ignores warnings, so they are kept out of the log here as well.
 BENCH_OPTIONS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -18,10 +20,10 @@ BENCH_OPTIONS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint
 
 .PHONY: bench bench-build xcheck xcheck-bad
 
-$(BENCH_BIN): rtl/files.f $(BENCH_RTL) $(BENCH_SRC) $(BENCH_MODELS)
+$(BENCH_BIN): $(BENCH_LIST) $(BENCH_RTL) $(BENCH_SRC) $(BENCH_MODELS)
 	@mkdir -p $(BENCH_DIR)
 	poppy verilate $(BENCH_OPTIONS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
-	  -f rtl/files.f $(BENCH_MODELS) $(BENCH_SRC) > $(BENCH_DIR)/build.log 2>&1 \
+	  -f $(BENCH_LIST) $(BENCH_MODELS) $(BENCH_SRC) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-build: $(BENCH_BIN)
@@ -54,10 +56,10 @@ RANDOM_STARTS := seed1:+verilator+rand+reset+2+verilator+seed+1 seed2:+verilator
                  seed3:+verilator+rand+reset+2+verilator+seed+3 ones:+verilator+rand+reset+1
 
 .PHONY: bench-random
-$(RANDOM_BIN): rtl/files.f $(BENCH_RTL) $(BENCH_SRC) $(BENCH_MODELS)
+$(RANDOM_BIN): $(BENCH_LIST) $(BENCH_RTL) $(BENCH_SRC) $(BENCH_MODELS)
 	@mkdir -p $(RANDOM_DIR)
 	poppy verilate $(BENCH_OPTIONS) --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
-	  -Mdir $(RANDOM_DIR)/obj -o $(BENCH_TOP) -f rtl/files.f $(BENCH_MODELS) $(BENCH_SRC) \
+	  -Mdir $(RANDOM_DIR)/obj -o $(BENCH_TOP) -f $(BENCH_LIST) $(BENCH_MODELS) $(BENCH_SRC) \
 	  > $(RANDOM_DIR)/build.log 2>&1 || { tail -20 $(RANDOM_DIR)/build.log; exit 1; }
 
 bench-random: $(RANDOM_BIN)
@@ -82,8 +84,8 @@ bench-random: $(RANDOM_BIN)
 # FOUR-STATE CHECK
 # Reset and a few accesses in four states. No control output may be unknown once the resets have
 # acted. xcheck-bad leaves the core reset out of the stimulus and must fail.
-XCHECK_SRC := tb/dcc_xcheck_tb.sv
-XCHECK_CMD  = poppy sim --timescale 1ns/1ps -f rtl/files.f $(BENCH_MODELS) $(XCHECK_SRC) --top dcc_xcheck_tb
+XCHECK_SRC := $(BENCH_TB_DIR)/dcc_xcheck_tb.sv
+XCHECK_CMD  = poppy sim --timescale 1ns/1ps -f $(BENCH_LIST) $(BENCH_MODELS) $(XCHECK_SRC) --top dcc_xcheck_tb
 
 xcheck:
 	@mkdir -p $(BENCH_DIR)

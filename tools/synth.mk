@@ -85,26 +85,27 @@ EQ_CLOCKS := core_clk, dq0_clk, dq1_clk, ca_clk, apb_clk
 # for. Undriven nets and x constants in the RTL can leave it without an answer, and are printed.
 # The stages of the synthesis behind the netlist guide the proof. They are not rebuilt here, since a
 # newer synthesis would no longer match the layout's netlist.
-eqcheck: | $(SYNTH_NETLIST)
-	@test -f $(NETLIST) || { echo "$(NETLIST) is missing"; exit 1; }
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib
+# netlist, RTL file list, stages of the synthesis, work folder
+define eq_proof
+	@test -f $(1) || { echo "$(1) is missing"; exit 1; }
+	rm -rf $(4) && mkdir -p $(4)/in/lib
 	for lib in $(EQ_LIBS); do \
-	  case $$lib in *.gz) gunzip -c $$lib > $(EQ_DIR)/in/lib/$$(basename $$lib .gz) ;; \
-	                *) cp $$lib $(EQ_DIR)/in/lib/ ;; esac; done
+	  case $$lib in *.gz) gunzip -c $$lib > $(4)/in/lib/$$(basename $$lib .gz) ;; \
+	                *) cp $$lib $(4)/in/lib/ ;; esac; done
 	gatesyn ref --top dcc $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads 4 \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v -f $(SYNTH_LIST) > $(EQ_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	@grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings \
+	  --findings $(4)/in/ref.findings -o $(4)/in/ref.v -f $(2) > $(4)/ref.log 2>&1 \
+	  || { tail -20 $(4)/ref.log; exit 1; }
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(4)/in/ref.findings \
 	  | sed 's/^/RTL finding: /' || true
 	perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput\s+\[15:0\]\s*scan_out\s*;/wire [15:0] scan_out;/' \
-	  $(NETLIST) > $(EQ_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	  $(1) > $(4)/in/netlist.v
+	cp -r $(3) $(4)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'dcc'"; \
 	  echo "verilog_design2_top: 'dcc'"; \
-	  echo "liberty_files: [$$(cd $(EQ_DIR) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')]"; \
+	  echo "liberty_files: [$$(cd $(4) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -115,6 +116,10 @@ eqcheck: | $(SYNTH_NETLIST)
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && start=$$(date +%s); eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  echo "log_file: 'eqcheck.log'"; } > $(4)/job.yaml
+	cd $(4) && start=$$(date +%s); eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -m1 Verdict run.log; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+eqcheck: | $(SYNTH_NETLIST)
+	$(call eq_proof,$(NETLIST),$(SYNTH_LIST),$(SYNTH_DIR)/stages,$(EQ_DIR))

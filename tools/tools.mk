@@ -4,6 +4,7 @@ include tools/synth.mk
 include tools/pnr.mk
 -include tools/sim.mk
 include tools/dft.mk
+include tools/eco.mk
 
 .PHONY: floorplan place cts route final eco
 floorplan: pnr-floorplan
