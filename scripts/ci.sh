@@ -26,6 +26,8 @@ step flow-to-placement make place
 step equivalence make equivalence
 step signoff-early make early
 step floorplan-targets make checks
+step signoff-function-eco1 make ci-signoff-eco1
+step eco1-decode python3 scripts/check_eco_decode.py
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
