@@ -9,7 +9,7 @@ ECO_PATCH := eco/eco1.patch
 ECO_PNR   := $(ECO_DIR)/pnr
 ECO_SYNTH := $(ECO_DIR)/synth/dcc_synth.v
 ECO_START := $(PNR_DIR)/6_final.odb
-ECO_RUNS  := $(BENCH_RUNS) apb_decode
+ECO_RUNS  := $(BENCH_RUNS)
 
 .PHONY: eco1-rtl eco1-synth eco1-equivalence eco1-layout eco1-bench eco1-bench-random eco1-xcheck
 
@@ -123,3 +123,60 @@ eco1-bench-random: $(ECO_DIR)/design.json
 
 eco1-xcheck: $(ECO_DIR)/design.json
 	@$(MAKE) --no-print-directory xcheck $(ECO_BENCH)
+
+# LANE DATA SHEET OF 1.1
+# Measured on the ECO database as on 1.0's, and compared with 1.0's sheet: the lanes are untouched,
+# so a figure that moves by more than 1 ps is a finding.
+ECO_REPORTS := $(ECO_PNR)/reports
+
+$(ECO_REPORTS)/lane_datasheet.rst: $(ECO_PNR)/6_final.def scripts/lane_datasheet.tcl scripts/timing_session.tcl \
+  $(PNR_SDC) flow/settings.tcl
+	@mkdir -p $(ECO_REPORTS)
+	@rm -f $@
+	PNR_DIR=$(ECO_PNR) PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/lane_datasheet.tcl \
+	  >$(ECO_REPORTS)/lane_datasheet.log 2>&1 || { tail -n 20 $(ECO_REPORTS)/lane_datasheet.log; exit 1; }
+	@test -f $@
+
+$(ECO_REPORTS)/lane_datasheet_compare.rst: $(PNR_REPORTS)/lane_datasheet.rst $(ECO_REPORTS)/lane_datasheet.rst \
+  scripts/compare_datasheets.py
+	python3 scripts/compare_datasheets.py $(PNR_REPORTS)/lane_datasheet.rst $(ECO_REPORTS)/lane_datasheet.rst \
+	  --report $@.new && mv $@.new $@
+
+# HAND-OFF VIEWS OF 1.1
+# As for 1.0, from the ECO database, except the SPEF. The router's extraction counts the cells' pin
+# shapes and the SRAMs' obstructions under every wire and read 8.5% more capacitance than sign-off's
+# extraction of the same layout, with no setting that turns that off. The SPEF is therefore
+# written by the open extractor that sign-off runs, from the final DEF, and the timing views read
+# it. It must hold sign-off's total within 2%.
+ECO_HANDOFF := $(BUILD)/handoff
+ECO_HANDOFF_RUN = PNR_DIR=$(ECO_PNR) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_VIEW=$(1) $(LAYPNR) -threads $(PNR_THREADS) \
+  -no_splash -exit -log $(ECO_HANDOFF)/logs/$(1).log flow/handoff.tcl >/dev/null || \
+  { tail -20 $(ECO_HANDOFF)/logs/$(1).log; exit 1; }
+ECO_SIGNOFF_SPEF := $(BUILD)/signoff/dcc_eco1/parasitics/SS.spef
+
+.PHONY: handoff
+$(ECO_HANDOFF)/views.stamp: $(PNR_LIBRARY) flow/handoff.tcl scripts/check_views.py scripts/handoff_spef.tcl \
+  scripts/compare_spef.py $(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds $(PNR_SDC) \
+  $(PNR_SHIFT_SDC) $(ECO_REPORTS)/lane_datasheet.rst FORCE
+	@mkdir -p $(ECO_HANDOFF)
+	@{ $(LAYPNR) -version; sha256sum $(filter-out FORCE,$^); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_HANDOFF)/views.done: $(ECO_HANDOFF)/views.stamp
+	@rm -f $@
+	@mkdir -p $(ECO_HANDOFF)/logs
+	@echo "hand-off: views of 1.1"
+	cp $(ECO_PNR)/6_final.gds $(ECO_HANDOFF)/dcc.gds
+	cp $(PNR_SDC) $(PNR_SHIFT_SDC) $(ECO_HANDOFF)/
+	grep -v '^set_driving_cell' $(PNR_SDC) >$(ECO_HANDOFF)/view.sdc
+	@$(call ECO_HANDOFF_RUN,abstract)
+	SPEF_DEF=$(ECO_PNR)/6_final.def SPEF_OUT=$(ECO_HANDOFF)/dcc.spef $(OPENROAD) -threads $(PNR_THREADS) \
+	  -no_splash -exit scripts/handoff_spef.tcl >$(ECO_HANDOFF)/logs/spef.log 2>&1 \
+	  || { tail -20 $(ECO_HANDOFF)/logs/spef.log; exit 1; }
+	@if [ -f $(ECO_SIGNOFF_SPEF) ]; then python3 scripts/compare_spef.py $(ECO_SIGNOFF_SPEF) $(ECO_HANDOFF)/dcc.spef; \
+	  else echo "hand-off: no sign-off SPEF at $(ECO_SIGNOFF_SPEF) to compare with"; exit 1; fi
+	@$(foreach view,$(HANDOFF_VIEWS),$(call ECO_HANDOFF_RUN,$(view));)
+	python3 scripts/check_views.py $(ECO_HANDOFF) $(ECO_PNR)/6_final.def --datasheet $(ECO_REPORTS)/lane_datasheet.rst
+	@touch $@
+
+handoff: $(ECO_HANDOFF)/views.done

@@ -140,13 +140,13 @@ pnr-clean:
 # HAND-OFF VIEWS
 # The abstract, netlist and parasitics come from one session, and each Liberty
 # view from a session of its own with only its corner loaded.
-HANDOFF_DIR   ?= build/handoff
+HANDOFF_DIR   ?= build/handoff_1.0
 HANDOFF_VIEWS := SS TT FF
 HANDOFF_RUN    = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(LAYPNR) -threads $(PNR_THREADS) \
   -no_splash -exit -log $(HANDOFF_DIR)/logs/$(1).log flow/handoff.tcl >/dev/null || \
   { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: handoff
+.PHONY: handoff-1.0
 $(HANDOFF_DIR)/views.stamp: $(PNR_LIBRARY) flow/handoff.tcl scripts/check_views.py \
   $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_REPORTS)/lane_datasheet.rst pnr-force
 	@mkdir -p $(HANDOFF_DIR)
@@ -165,4 +165,4 @@ $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/views.stamp
 	python3 scripts/check_views.py $(HANDOFF_DIR) $(PNR_DIR)/6_final.def --datasheet $(PNR_REPORTS)/lane_datasheet.rst
 	@touch $@
 
-handoff: $(HANDOFF_DIR)/views.done
+handoff-1.0: $(HANDOFF_DIR)/views.done
