@@ -58,8 +58,6 @@ own-checks:
 
 # The same checks on the ECO database. Its floorplan is judged against the 1.0
 # placement's start, whose cells it keeps, and its lane data sheet against 1.0's.
-ECO_REPORTS := $(BUILD)/eco1/pnr/reports
-
 own-checks-eco1:
 	@status=0; \
 	$(MAKE) layout-checks-eco1 || status=1; \
@@ -75,18 +73,15 @@ own-checks-eco1:
 	exit $$status
 
 .PHONY: layout-checks-eco1 eco-picture
-layout-checks-eco1: $(BUILD)/eco1/pnr/6_final.def $(PNR_REPORTS)/lane_datasheet.rst
+layout-checks-eco1: $(BUILD)/eco1/pnr/6_final.def
 	@mkdir -p $(ECO_REPORTS)
 	@status=0; \
 	PNR_DIR=$(BUILD)/eco1/pnr PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/clock_report.tcl \
 	  >$(ECO_REPORTS)/clock_report.log 2>&1 || status=1; \
 	tail -n 20 $(ECO_REPORTS)/clock_report.log; \
 	python3 scripts/slvt_share.py $< || status=1; \
-	PNR_DIR=$(BUILD)/eco1/pnr PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/lane_datasheet.tcl \
-	  >$(ECO_REPORTS)/lane_datasheet.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory $(ECO_REPORTS)/lane_datasheet_compare.rst || status=1; \
 	tail -n 4 $(ECO_REPORTS)/lane_datasheet.log; \
-	python3 scripts/compare_datasheets.py $(PNR_REPORTS)/lane_datasheet.rst $(ECO_REPORTS)/lane_datasheet.rst \
-	  --report $(ECO_REPORTS)/lane_datasheet_compare.rst || status=1; \
 	exit $$status
 
 # The placement around the ECO cells in 1.0 and 1.1, and the whole routed block.

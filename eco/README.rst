@@ -23,11 +23,13 @@ applies it to a copy under ``build/eco1/src``.
   its first access phase with the error and read data 0. The core therefore
   sees nothing of it, in any state.
 * ``tb/dcc_model.sv`` and ``tb/dcc_tb.sv``: the model predicts the error, read
-  data 0 and no effect at unmapped addresses, and the new run ``apb_decode``
-  reaches every unmapped word and every kind of mapped register, in traffic,
-  in power-down, during each of the five resets and in the first apb_clk cycle
-  after each ends. It fails on the 1.0 RTL at its first unmapped write.
-* ``design.json``: the bench lists the new run.
+  data 0 and no effect at unmapped addresses. The run ``apb_resets`` goes on,
+  after its reset steps, with decode steps that reach every unmapped word and
+  every kind of mapped register, in traffic, in power-down, during each of the
+  five resets and in the first apb_clk cycle after each ends. Sign-off allows
+  twelve runs, so the steps join an existing run; ``+test=apb_decode`` runs them
+  alone for debugging. The run fails on the 1.0 RTL at its first unmapped
+  write, and so does ``modes``, whose register steps now expect the error.
 
 The layout change
 -----------------
