@@ -233,6 +233,20 @@ their run. The status names the run that showed it (run record R09 of runs/).
        is counted from the later lane's last word.
      - tb: test=random (lane clock phases swept), tb: test=faulty_stream
      - passes (R09)
+   * - V1
+     - The hand-off SPEF came from the layout tool's extraction, which holds
+       8.5% more total capacitance than sign-off's extraction of the same
+       layout. An integrator times the block with that SPEF, so the top sees
+       slower nets than sign-off timed.
+     - medium
+     - The tool counts the cells' pin shapes and the SRAMs' obstructions as
+       metal under every wire, and no setting turns that off. From release
+       1.1 the SPEF is written by the extractor that sign-off runs, and its
+       total is held to sign-off's within 2% (tools notes, Extraction).
+     - make handoff (scripts/compare_spef.py against sign-off's SS SPEF)
+     - passes (R11), 0.00%
+
+V1 is a finding on the release 1.0 views, settled in release 1.1.
 
 The design review also estimated core_clk insertion at 260 to 330 ps against
 the 350 ps limit. This is not a fault. The first clock tree

@@ -9,9 +9,38 @@ interconnect. Port names and the registers are in the interface note, and the
 floorplan and budgets in the plan.
 
 The figures below come from run R09, ``make signoff`` from a clean checkout
-of the release source (runs/r09_release.rst), unless a row names another
+of the release 1.0 source (runs/r09_release.rst), unless a row names another
 run. A figure that rests on the SRAM's typical-only view is marked as an
-estimate.
+estimate. Release 1.1 changed the block by a functional ECO on the routed 1.0
+database (see Release 1.1 below), which keeps every pin, lane path and clock
+tree, so the 1.0 figures of those stand for 1.1 too.
+
+Release 1.1
+-----------
+
+Release 1.1 answers an APB access to an unmapped address with
+``apb_pslverr = 1`` (interface note, Decode errors). It was made on the routed
+1.0 database: 15 cells were added beside the APB unit and 26 nets were routed
+again. No start cell moved, and sign-off's frozen check holds the ports, pin
+shapes, pin order, outline, clock trees and placement equal to 1.0.
+
+Nothing changes at the pins. The ports, their shapes and order, the outline,
+the abstract's pins and the SDC files are those of 1.0, and the lane data
+sheet measured on the ECO database equals 1.0's to 0.0 ps on every figure.
+The integrator must still:
+
+* take the 1.1 views (GDS, netlist, SPEF and Liberty) in place of 1.0's,
+  since the netlist holds the new cells;
+* expect PSLVERR from the block on an unmapped address, so that the APB
+  fabric reports a decode error where 1.0 completed silently. Software that
+  reads the whole 4 KB window, or writes outside the register map, gets bus
+  errors there. Mapped addresses behave as in 1.0;
+* note that an unmapped access during power-down no longer wakes the core
+  clock and completes with no wait state.
+
+The 1.1 SPEF is written by the extractor that sign-off uses, where 1.0's came
+from the layout tool's (see Views), so timing on the 1.1 views is slightly
+less pessimistic than on 1.0's.
 
 Outline and pins
 ----------------
@@ -306,9 +335,11 @@ block's instance path in front. The Liberty views need none of them.
 Views
 -----
 
-``make handoff`` builds the hand-off views from the routed block into
-``build/handoff``, and ``make signoff`` builds them too. All come from the
-routed database of the same run, which for release 1.0 is run R09.
+``make handoff`` builds the hand-off views of release 1.1 from the ECO
+database into ``build/handoff``, and ``make signoff`` builds them too.
+``make handoff-1.0`` builds those of release 1.0 into ``build/handoff_1.0``.
+All come from the routed database of the same run, which is run R11 for
+release 1.1 and run R09 for release 1.0.
 
 ============== ======================== ==================================================
 View           File                     Use and how it is made
@@ -329,10 +360,14 @@ SDC            ``dcc_func.sdc``,        Constraints of the modes func and shift,
 ============== ======================== ==================================================
 
 The kit has one set of extraction rules, so sign-off's slow, typical and fast
-corners read the same parasitics, and one SPEF serves all three. It is
-extracted by the layout tool. On run R08 it held 8.5% more total capacitance
-than sign-off's own extraction of the same layout (73.4 against 67.7 pF), so
-timing on the hand-off SPEF is slightly pessimistic against sign-off.
+corners read the same parasitics, and one SPEF serves all three. In release
+1.1 it is extracted from the final DEF by the open extractor that sign-off
+runs, with the platform's via resistances, and ``make handoff`` fails unless
+its total capacitance lies within 2% of sign-off's SS SPEF. Release 1.0's
+SPEF came from the layout tool's extraction, which counts the cells' pin
+shapes and the SRAMs' obstructions as metal under the wires and held 8.5%
+more capacitance (73.4 against 67.7 pF on run R09), so timing on the 1.0
+views is slightly pessimistic against sign-off.
 
 The Liberty views are timed from the functional constraints without the input
 driving cell, because its delay would otherwise count into every arc. Clocks

@@ -75,7 +75,9 @@ the record queues and out on the trace stream.
      - Record build, burst and command queues, output and skid registers
    * - dcc_regs, dcc_apb
      - core_clk, apb_clk
-     - Registers and counters, APB slave and its four-phase handshake
+     - Registers and counters, APB slave and its four-phase handshake. From
+       release 1.1 the APB side also decodes the address and answers an
+       unmapped one at once with an error, without a request to the core
    * - dcc_power
      - core_clk (ungated)
      - Idle detection, root clock enables, wake-up
