@@ -366,8 +366,13 @@ runs, with the platform's via resistances, and ``make handoff`` fails unless
 its total capacitance lies within 2% of sign-off's SS SPEF. Release 1.0's
 SPEF came from the layout tool's extraction, which counts the cells' pin
 shapes and the SRAMs' obstructions as metal under the wires and held 8.5%
-more capacitance (73.4 against 67.7 pF on run R09), so timing on the 1.0
-views is slightly pessimistic against sign-off.
+more capacitance (73.4 against 67.7 pF on run R09). The Liberty views of both
+releases are timed by the layout tool on its own extraction. On sign-off's
+parasitics its delay calculation reads up to 4.4 ps more hold at a lane pin
+than sign-off's timer (dq0_dmi[7] at FF), more than the view check allows,
+while on its own extraction the views stay within 3.3 ps of the data sheet.
+The views are therefore slightly pessimistic against sign-off, and the data
+sheet gives the lane windows that sign-off's timer measures.
 
 The Liberty views are timed from the functional constraints without the input
 driving cell, because its delay would otherwise count into every arc. Clocks
