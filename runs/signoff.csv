@@ -17,3 +17,21 @@ dcc,setup_slack_ns,0.046875
 dcc,synth_cells,43106
 dcc,timed_endpoints,48988
 dcc,wire_length_um,439043
+dcc_eco1,bench_bursts_per_kcycle,355
+dcc_eco1,bench_idle_end_ns,10925
+dcc_eco1,bench_idle_start_ns,925
+dcc_eco1,bench_workload_end_ns,10725
+dcc_eco1,bench_workload_start_ns,725
+dcc_eco1,cell_area_um2,7934.54
+dcc_eco1,core_area_um2,34670.8
+dcc_eco1,die_area_um2,36633.4
+dcc_eco1,excepted_endpoints,9554
+dcc_eco1,exceptions,35
+dcc_eco1,hold_slack_ns,0.010722
+dcc_eco1,max_delays_ns,2.1389
+dcc_eco1,period_ns,0.8889
+dcc_eco1,power_mw,76.7923
+dcc_eco1,setup_slack_ns,0.046889
+dcc_eco1,synth_cells,41379
+dcc_eco1,timed_endpoints,48988
+dcc_eco1,wire_length_um,439182

@@ -154,3 +154,11 @@ reason = "request fields held from the launch until the acknowledge returns, rea
 scheme = "qualified"
 from = ["u_apb.response_q"]
 reason = "response held by the core, loaded on the APB side after the acknowledge synchronizer"
+
+# FAULTS
+# The copy of the sources without the RTL hunk of the ECO, that is with the 1.0 APB
+# unit: the decode steps of apb_resets and the register steps of modes must fail.
+[[fault]]
+patch = "signoff/faults/eco1_without_rtl.patch"
+build = "make eco1-rtl"
+fails = "bench"
