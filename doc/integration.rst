@@ -388,8 +388,8 @@ the SPEF and dcc_shift.sdc.
 A check of the views (``scripts/check_views.py``) compares the abstract's
 size and pins with the final DEF, requires every output's clock-to-output
 delay to fall from SS to TT to FF, and compares the setup and hold of every
-lane pin in the SS and FF views with the lane data sheet. On run R09 the
-views have 415 pins and 177 timed outputs, whose clock-to-output delays span
+lane pin in the SS and FF views with the lane data sheet. On run R09 (1.0)
+and on run R11 (1.1) alike the views have 415 pins and 177 timed outputs, whose clock-to-output delays span
 278.6 to 514.7 ps at SS, 191.2 to 357.6 ps at TT and 142.1 to 268.9 ps at
 FF, early arc to late.
 

@@ -1,5 +1,138 @@
-PORTICO-DCC release 1.0
-=======================
+PORTICO-DCC releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with functional ECO 1: an APB access to an
+unmapped address completes with ``apb_pslverr = 1`` (interface note, section
+Decode errors). The change was made on the routed 1.0 database, without a
+rebuild, so that everything it does not touch keeps its place, its wires and
+its sign-off. Its source is commit f926f7e, which still holds the 1.0 sources
+unchanged (rtl/, tb/, constraints/, flow/) and adds the ECO in eco/. Run R11
+built it with ``make signoff`` from a clean checkout of that commit, with
+``build/`` a link to an empty folder under /var/cache and an empty HOME: the
+1.0 database was rebuilt, ECO 1 applied to it, and both configurations signed
+off under the release bars (runs/r11_release_1_1.rst). Every figure of this
+section comes from R11 unless a row names another run. The commit that
+carries this record changes only documents and run records.
+
+The tools are those of 1.0 (see Tools under Release 1.0), and the hand-off
+SPEF of 1.1 is written by OpenROAD 26Q2, the extractor that sign-off runs.
+
+ECO 1
+~~~~~
+
+========================== ====================================================
+Item                       R11
+========================== ====================================================
+Patch                      eco/eco1.patch: rtl/dcc_apb.sv, tb/dcc_model.sv,
+                           tb/dcc_tb.sv (eco/README.rst)
+Cells added                15 (RVT: 3 INV, 2 OR2, AND2, AO21, NAND2, OR3, NOR2,
+                           NAND3, AO22, AO32, NOR3, AND3), beside the APB unit
+Cells removed, resized,    0, 0, 0 (sign-off's frozen check)
+moved
+Nets routed again          26 (15 new, apb_paddr[11:2] behind their port
+                           buffers, the core-down flag)
+Fill                       480 fill cells taken out around the new cells and
+                           the gaps filled again by the final stage
+Proof before routing       Edited netlist against the patched RTL:
+                           EQUIVALENT in 27 s
+Router violations          0; antennas: the kit has no rules, the router's
+                           check found 0
+Timing through the change  Setup +5,398.1 ps, hold +20.9 ps (router's
+                           extraction), no repair needed
+========================== ====================================================
+
+Sign-off
+~~~~~~~~
+
+The release run's sign-offs, ``signoff run signoff/dcc.toml -j 8 --release``
+and ``signoff run signoff/dcc_eco1.toml -j 8 --release`` inside ``make
+signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS dcc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   dcc_eco1 frozen: ports, pins, pin_order, outline, clock_tree, placement: 0 changes
+   dcc_eco1 goals: cells_moved 0, cells_removed 0, cells_resized 0,
+                   cells_added 15 (at most 15), nets_rerouted 26 (at most 26)
+   dcc_eco1 equiv and rtl: the ECO netlist proved against the patched RTL
+   dcc_eco1 faults: eco1_without_rtl.patch (the 1.0 APB unit) fails the bench
+   survivors 19 (all), 102 and 103 (control) in both, as in 1.0
+
+The 1.0 netlist and final DEF of the run are byte-identical to R09's. The
+own checks passed on both databases, and the hand-off view check and the
+SPEF total check passed on the 1.1 views (runs/r11_release_1_1.rst lists
+their lines).
+
+Targets
+~~~~~~~
+
+The targets as measured on the ECO database by sign-off of dcc_eco1 and by
+the own checks of run R11. The ECO touches no lane, clock tree or placed
+cell, and the figures that 1.0 and 1.1 share are equal.
+
+============================================ ============================ ====================================
+Target (specification)                       Limit                        Measured (R11, 1.1)
+============================================ ============================ ====================================
+Core clock, setup at SS with 5% OCV          888.9 ps, 25 ps uncertainty  +46.9 ps (func, SS), TNS 0
+Hold at SS and FF, both modes                8 ps uncertainty             +10.7 ps (func, FF), +12.7 ps (shift)
+Mismatch record latency                      10 core cycles               8 cycles (RTL check, every run)
+Lane insertion, pin to flop (SS)             350 ps                       210.6, 167.6, 217.4 ps
+Lane spread across its flops (SS)            80 ps                        4.1, 5.0, 6.7 ps
+Lane data sheet against 1.0                  1 ps (own bar)               0.0 ps on 1,296 figures
+core_clk insertion and skew (SS)             350 and 80 ps                312.8 and 23.0 ps
+Idle standard-cell power against full load   15%                          1.9%
+SLVT share of cells                          32%                          2.9% (1,380 of 47,701)
+Starting utilization, die area               54%, 36,640 um2 at most      54.02% (1.0's placement), 36,633 um2
+Static IR drop per rail                      3%                           2.46% VDD, 2.21% VSS (estimate)
+Signal routing layers                        M1 to M7                     M1 to M7, 0 violations
+Throughput, sustained workload               355 bursts per 1,000 cycles  355
+Size                                         about 48,000 cells           43,106 synthesized + 15 ECO, 47,701 placed
+Scan                                         16 chains, one domain each   16 chains, 11,556 flops
+Coverage, lines and branches                 90%                          100% and 100% (902, 359)
+Mutants, all and control                     85% and 70%                  96.7% and 90%
+Hand-off SPEF against sign-off               2% of total capacitance      +0.00% (67.750 pF)
+============================================ ============================ ====================================
+
+Open items and known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project has no signoff/pending list: both configurations pass under the
+release bars. The weaknesses of 1.0 below stand for 1.1, except the
+hand-off SPEF, which now comes from the extractor that sign-off uses. In
+addition:
+
+- The Liberty views are still timed by the layout tool on its own
+  extraction, as in 1.0. On sign-off's parasitics its delay calculation read
+  4.4 ps more hold than sign-off's timer at dq0_dmi[7] (FF), beyond the view
+  check's 4.0 ps, so the views stay on the extraction on which they agree
+  with the data sheet (within 3.3 ps). The views are slightly pessimistic.
+- The testbench cannot see at the ports that an unmapped access in
+  power-down leaves the core clock stopped. It checks that the access takes no
+  wait state, which a design that answered at once and still woke the core
+  would pass.
+- The decode steps run the core and lane resets with traffic settled, not in
+  the middle of a burst. Only the APB reset is stepped through with traffic
+  running.
+- The ECO's decode gates are written by hand in its edit script. The
+  equivalence proof, sign-off's equiv and rtl checks and the own decode check
+  judge them, but a second ECO would need its own gate list.
+- The synthesis of the patched copy, which sign-off's equiv check takes as
+  its reference, has 41,379 cells against 1.0's 43,106. It is a reference
+  only, and the layout keeps the 1.0 netlist with the 15 cells added.
+
+Not run for 1.1
+~~~~~~~~~~~~~~~
+
+- The 1.0 items under Not run below.
+- A timing of the 1.1 views inside a top.
+- The protocol models, which leave out APB (protocol models note).
+
+Release 1.0
+-----------
 
 Release 1.0 is the ``dcc`` block as chip integration takes it: the LPDDR5 data
 capture checker for one x16 channel, in ASAP7 at 1.125 GHz, one hardened level
@@ -10,7 +143,7 @@ unless a row names another (runs/r09_release.rst). The commit that carries this
 record changes only documents and run records.
 
 Tools
------
+~~~~~
 
 ========================== =======================================================
 Step                       Tool and version
@@ -26,7 +159,7 @@ Protocol models            Rumur v2025.02.02
 tools/README.rst gives the exact version strings and which tool runs each step.
 
 Sign-off
---------
+~~~~~~~~
 
 The release run's sign-off, ``signoff run signoff/dcc.toml -j 8 --release``
 inside ``make signoff``:
@@ -56,7 +189,7 @@ The project's own checks and the hand-off view check passed in the same run
 (runs/r09_release.rst lists their lines).
 
 Targets
--------
+~~~~~~~
 
 ============================================ ============================ ====================================
 Target (specification)                       Limit                        Measured (R09)
@@ -83,14 +216,14 @@ The lanes are dq0, ca and dq1 in that order. The IR drop and the power rest
 on the SRAM's typical-only view and the specification's 3 mW per macro.
 
 Open items
-----------
+~~~~~~~~~~
 
 The project has no signoff/pending list: sign-off finds no miss, and no row
 stands against a fault of the sign-off command. The release bars, under which
 nothing may stand open, passed.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Three of the 30 mutants drawn over all modules survive the testbench. Bit 0
   of a DQ FIFO level and one term of an age counter change nothing that any
@@ -115,7 +248,7 @@ Known weaknesses
   2 follow. Timing is met, and the plan's text is kept as the intent.
 
 Not run
--------
+~~~~~~~
 
 - Flat timing of the block inside a top. The block is one level with no
   hardened block inside, so there is no hierarchy of its own to time flat.
@@ -127,7 +260,7 @@ Not run
 - Antenna checks: the kit has no antenna rules.
 
 Protocol models
----------------
+~~~~~~~~~~~~~~~
 
 ``make model`` ran on a clean clone of the release source, with both models
 passing: dcc_protocol with 5,272,476 states in 174 s and dcc_pipeline with

@@ -430,3 +430,71 @@ are listed under Directed steps. The same three survive as before.
   At the speed of the workload run (13 us of full-rate traffic in 0.2 to
   0.35 s on the RTL, 1.2 to 3.1 s on the netlists) that is 5 to 9 s on the
   RTL and 30 to 80 s on a netlist, against 40 s for all runs together.
+
+Release 1.1: decode errors
+--------------------------
+
+Release 1.1 answers an access to an unmapped address with
+``apb_pslverr = 1`` (interface note, Decode errors). The bench and the model
+of 1.1 are part of the ECO's patch (eco/eco1.patch), applied with the RTL
+change to a copy under ``build/eco1/src``. The model predicts the error, read
+data 0 and no effect at every word address that the Registers table does not
+list, and 1.0's behaviour at every mapped one.
+
+The sign-off takes at most twelve runs. A thirteenth run, apb_decode, failed
+its design check (``fail bench/runs: 13 runs (at most 12)``), so the decode
+steps run at the end of apb_resets, after an in-run check of every expected
+record, the counters and STATUS. ``+test=apb_decode`` runs them alone. The
+steps are:
+
+- Every one of the 949 unmapped words, written and read back to back during
+  power-down. Each must complete with the error in its first access phase
+  (no wait state), and reads must return 0. A mapped read in the same
+  power-down must wait (it takes three wait states). Both ends of every gap
+  are also reached right after start-up.
+- Every one of the 75 mapped words read against the model with no error. ID,
+  STATUS and the counters are written with all ones and must not change.
+  FLUSH and COUNTER_CLEAR must read 0. The read-write registers and the first
+  and last entry of each table take a new value, read it back and get their
+  own value again.
+- Unmapped accesses, single and back to back, mixed with mapped ones while
+  traffic with mismatching reads runs.
+- A stream of back-to-back unmapped accesses across each core, CA, DQ0 and
+  DQ1 reset, twice and one cycle apart. The step fails unless some access
+  falls wholly inside the reset and one starts in the first apb_clk cycle
+  after it.
+- Each start position from seven apb_clk cycles before the end of an APB
+  reset to four after, with traffic running.
+- After each phase the registers, the table entries in use, STATUS, the
+  mode-register shadow and all counters are read back against the model.
+  Entries written before the sweep are read afterwards with wrong data, so a
+  flush would lose mismatch records that the model expects.
+
+A monitor in every run also requires apb_pready, apb_pslverr and apb_prdata
+at 0 from the third apb_clk edge of an APB reset. The register steps of
+modes now expect the error at unmapped addresses.
+
+On the 1.0 RTL, apb_resets and modes fail at their first unmapped write
+(``BENCH FAIL unmapped write of 0x01c: completed without pslverr``), and the
+sign-off fault ``signoff/faults/eco1_without_rtl.patch``, which drops the RTL
+hunk from the patch, fails the bench. On the patched RTL all twelve runs pass
+(apb_resets in about 5 s, against 2.5 s before), 48 runs from random starts
+pass (``make eco1-bench-random``), and the four-state reset check passes.
+Sign-off's coverage of the patched RTL is 902 of 902 lines and 359 of 359
+branches, and its mutants are caught as in 1.0 (29 of 30, 18 of 20, the same
+three survivors), in run R10's record run and in run R11.
+
+These steps have known gaps:
+
+- Whether the core clock stays stopped during an unmapped access in
+  power-down cannot be seen at the ports. The steps check that the access
+  takes no wait state.
+- The core and lane resets are stepped through with traffic settled, and
+  only the APB reset with traffic running.
+- In traffic and around resets the unmapped addresses are drawn at random,
+  half from the small gaps. Only the power-down sweep reaches every word.
+- Only the first and last entry of each table are written here. The run
+  modes writes all of them.
+- A random value written to RL_TABLE[15] in traffic can equal the low bits of
+  the value that unmapped writes carry (about one write in 64), and while it
+  does an unmapped write that wrongly landed there would not show.

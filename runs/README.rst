@@ -102,6 +102,24 @@ macros.
      - 0
      - 0 (deck)
      - 7,933
+   * - R10
+     - 3e1ff54 to f926f7e
+     - ECO 1 on the R09 database, sign-off record of dcc_eco1, SIGNOFF PASS
+     - +46.9
+     - 0
+     - +10.7 (func, FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 7,935
+   * - R11
+     - f926f7e
+     - make signoff, clean checkout, release bars, dcc and dcc_eco1 (release 1.1)
+     - +46.9
+     - 0
+     - +10.7 (func, FF)
+     - 0
+     - 0 (deck)
+     - 7,935
 
 Records:
 
@@ -116,3 +134,7 @@ Records:
   the two-round ECO, with the hand-off views
 - ``r09_release.rst``: release 1.0, after the frozen outline, the record latency
   check and the shift exception on trace_ready
+- ``r10_eco1.rst``: ECO 1, the APB decode error, on the routed 1.0 database:
+  the runs that decided its form, the record run and the hand-off SPEF
+- ``r11_release_1_1.rst``: release 1.1, both configurations from a clean
+  checkout

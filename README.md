@@ -8,45 +8,69 @@ words carry each burst, checks link ECC, compares reads in a programmable window
 timing-violation records to the trace buffer. It is built in ASAP7 at 1.125 GHz as one flat
 hardened level, `dcc`, on a 204.336 x 179.28 um die.
 
-![Routed layout, run R09](runs/img/dcc_route_r09.png)
+![Routed layout of release 1.1, run R11](runs/img/dcc_route_r11.png)
 
-## Release 1.0
+## Release 1.1
 
-**Signed off.** Release 1.0 is the source of commit f4b3794. Run R09 built it with
-`make signoff` from a clean checkout, with `build/` a link to an empty folder, and the whole
-sign-off under the release bars ended in **SIGNOFF PASS** (30 checks passed, four not
-applicable). The project's own checks passed in the same run and the hand-off views were written. Every figure below comes from
-R09 ([runs/r09_release.rst](runs/r09_release.rst)). Nothing stands open at sign-off, so the
-project has no `signoff/pending` list. The release record is [doc/release.rst](doc/release.rst).
+**Signed off.** Release 1.1 is the source of commit f926f7e: release 1.0 with functional ECO 1,
+which answers an APB access to an unmapped address with `apb_pslverr = 1` (interface note,
+section Decode errors). The change was made on the routed 1.0 database without a rebuild:
+15 cells added beside the APB unit, 26 nets routed again, no start cell moved, and the ports,
+pins, outline and clock trees held equal to 1.0 by sign-off's frozen check. Run R11 built it
+with `make signoff` from a clean checkout, with `build/` a link to an empty folder and an
+empty HOME: it rebuilt 1.0, applied the ECO and signed off both configurations under the
+release bars, both ending in **SIGNOFF PASS** (dcc: 30 checks passed; dcc_eco1: 31 passed, with
+frozen and the ECO's goals). The own checks passed on both databases, the 1.1 lane data sheet
+equals 1.0's, and the hand-off views were written and checked. Nothing stands open, so the
+project has no `signoff/pending` list. Every figure below comes from R11
+([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)); the release record is
+[doc/release.rst](doc/release.rst) and the ECO's note [eco/README.rst](eco/README.rst).
 
-| Target (specification) | Limit | Measured (R09) |
+| Target (specification) | Limit | Measured (R11, release 1.1) |
 |---|---|---|
 | Core clock, setup at SS with 5% OCV | 888.9 ps, 25 ps uncertainty | +46.9 ps (func, SS); TNS 0 in both modes at SS, TT and FF |
 | Hold at SS and FF, both modes | 8 ps uncertainty | +10.7 ps worst (func, FF); +12.7 ps in shift at FF |
 | Mismatch record latency, without backpressure | 10 core cycles | 8 cycles from the last pair's pop, held by an RTL check in every run |
 | Lane insertion, pin to flop (SS) | 350 ps | dq0 210.6, ca 167.6, dq1 217.4 ps |
 | Lane spread across its flops (SS) | 80 ps | dq0 4.1, ca 5.0, dq1 6.7 ps |
+| Lane data sheet of 1.1 against 1.0 | 1 ps | 0.0 ps on all 1,296 figures |
 | core_clk insertion / skew, SRAM pins included (SS) | 350 / 80 ps | 312.8 / 23.0 ps |
 | Idle standard-cell power against full load | 15% | 1.9% (0.514 mW idle against 27.444 mW, windows of 10 us) |
-| SLVT share of cells | 32% | 2.9% (1,380 of 47,686) |
-| Starting utilization, frozen outline | 54%, die at most 36,640 um2 | 54.02% (54.40% with taps); die 36,633 um2 |
+| SLVT share of cells | 32% | 2.9% (1,380 of 47,701) |
+| Starting utilization, frozen outline | 54%, die at most 36,640 um2 | 54.02% (1.0's placement, kept); die 36,633 um2 |
 | Static IR drop per rail, 3 mW per SRAM | 3% | 2.46% (17.2 mV) on VDD, 2.21% on VSS; estimate |
 | Signal routing layers | M1 to M7 | M1 to M7, 0 router violations, DRC and LVS pass |
 | Throughput, sustained workload | 355 bursts per 1,000 core cycles | 355 |
-| Size | about 48,000 cells planned | 43,106 synthesized, 47,686 placed (PENDING_DEPTH 24) |
+| Size | about 48,000 cells planned | 43,106 synthesized and 15 added by the ECO, 47,701 placed |
 | Scan | 16 chains, one domain each | 16 chains, 11,556 flops, shift simulation passes |
-| Testbench quality | 90% lines and branches; mutants 85% / 70% | 100% / 100% (893 lines, 349 branches); 29 of 30 and 18 of 20 |
+| Testbench quality | 90% lines and branches; mutants 85% / 70% | 100% / 100% (902 lines, 359 branches); 29 of 30 and 18 of 20 |
+| ECO 1, frozen | no start cell moved, pins and trees kept | 0 moved, removed or resized; 15 cells added, 26 nets rerouted |
+| Hand-off SPEF against sign-off's | 2% of total capacitance | +0.00% (67.750 pF) |
+
+![ECO cells in 1.0 and 1.1, run R11](runs/img/dcc_eco1_zoom_r11.png)
+
+## Release 1.0, the released base
+
+Release 1.0 is the source of commit f4b3794, signed off in run R09 with `make signoff` from a
+clean checkout under the release bars ([runs/r09_release.rst](runs/r09_release.rst)). Its
+sources stay unchanged in 1.1 (`rtl/`, `tb/`, `constraints/`, `flow/`), `make` still
+rebuilds its database, and `signoff run signoff/dcc.toml --release` still passes on it (R11).
+Its figures and record are in [doc/release.rst](doc/release.rst).
 
 ## Open items
 
-- Three of the 30 drawn mutants survive the testbench. Two change nothing at the ports, and
-  one needs 131,072 reads (verification note).
+- Three of the 30 drawn mutants survive the testbench, in 1.0 and 1.1 alike. Two change
+  nothing at the ports, and one needs 131,072 reads (verification note).
 - The command map, the link ECC matrix and the latency tables' reset values are the block's
   own and have not been checked against the LPDDR5 standard's tables.
 - The testbench bounds ALIGN_SLIPS only loosely around offset writes.
-- Pins are placed by the layout flow in every run, not fixed by a pin file.
+- Pins are placed by the layout flow, not fixed by a pin file. 1.1 keeps 1.0's pins.
 - Power, IR drop and the timing through the SRAMs rest on a typical-only SRAM view and are
   estimates.
+- The Liberty views are timed by the layout tool on its own extraction, which is slightly
+  pessimistic against sign-off. The hand-off SPEF of 1.1 is sign-off's extraction.
+- The bench cannot see at the ports that an unmapped access in power-down leaves the core
+  clock stopped. It checks that the access takes no wait state.
 
 The block is one level with no hardened block inside, so it has no hierarchy of its own to
 time flat. Its timing inside a top has not been run.
@@ -54,19 +78,22 @@ time flat. Its timing inside a top has not been run.
 ## Building and testing
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst), the
-`signoff` command (the project's sign-off, configured in `signoff/dcc.toml`), the ASAP7
+`signoff` command (the project's sign-off, configured in `signoff/dcc.toml` for 1.0 and
+`signoff/dcc_eco1.toml` for 1.1), the ASAP7
 platform under `$FLOW_HOME`, Python 3 with KLayout's module, and Verilator.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: sign-off's function checks, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check; ends with `N passed, N failed` |
+| `make ci` | the test command of CI: sign-off's function checks, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, sign-off's function checks of the patched 1.1 copy (lock, design, bench, coverage, mutants) and the ECO decode check; ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/synth/` |
-| `make layout` | floorplan, placement, clock trees, routing, ECO, fill and GDS into `build/pnr/` |
+| `make layout` | floorplan, placement, clock trees, routing, ECO, fill and GDS of 1.0 into `build/pnr/` |
+| `make eco1-layout` | ECO 1 on the routed 1.0 database: patched copy, its synthesis, edit, proof, route, fill and GDS into `build/eco1/` |
+| `make eco1-bench`, `make eco1-bench-random` | the testbench of 1.1 on the patched copy |
 | `make bench`, `make bench-random` | every testbench run on the RTL, and again from random starts |
-| `make handoff` | the hand-off views in `build/handoff/` |
-| `make own-checks` | clock and lane reports, data sheet, SLVT share, scan shift, four-state reset, idle power, floorplan, shift exception proof, random starts, unit pictures |
+| `make handoff` | the hand-off views of 1.1 in `build/handoff/` (`make handoff-1.0`: those of 1.0) |
+| `make own-checks`, `make own-checks-eco1` | clock and lane reports, data sheet, SLVT share, scan shift, four-state reset, idle power, floorplan, shift exception proof, random starts and pictures, on the 1.0 and on the ECO database; the second adds the decode check and compares the lane data sheet with 1.0's |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
-| `make signoff` | the whole build, the full sign-off under the release bars, the own checks and the views |
+| `make signoff` | the whole build of 1.0 and ECO 1, both sign-offs under the release bars, the own checks on both databases and the views of 1.1 |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of its inputs
 changes.
@@ -76,7 +103,8 @@ changes.
 - [doc/plan.rst](doc/plan.rst): the plan, with floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, records, registers and behaviour
 - [doc/integration.rst](doc/integration.rst): integration notes, with [doc/pins.rst](doc/pins.rst) and [doc/lane_datasheet.rst](doc/lane_datasheet.rst)
-- [doc/release.rst](doc/release.rst): the release record
+- [doc/release.rst](doc/release.rst): the release records of 1.1 and 1.0
+- [eco/README.rst](eco/README.rst): ECO 1, the APB decode error, and how it is made
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/dft_power.rst](doc/dft_power.rst): scan chains and the power runs
