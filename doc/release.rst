@@ -65,7 +65,9 @@ signoff``:
 The 1.0 netlist and final DEF of the run are byte-identical to R09's. The
 own checks passed on both databases, and the hand-off view check and the
 SPEF total check passed on the 1.1 views (runs/r11_release_1_1.rst lists
-their lines).
+their lines). CI (``.ci/run``) on a fresh clone of the records commit
+6d17518 with an empty HOME passed its seven steps, the ECO copy's function
+checks and the decode check among them (7 passed, 0 failed, 13 min 28 s).
 
 Targets
 ~~~~~~~

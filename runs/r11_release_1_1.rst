@@ -143,6 +143,15 @@ with the wires of their 26 nets, beside the same window of 1.0.
 
 .. image:: img/dcc_route_r11.png
 
+CI
+--
+
+``.ci/run`` on a fresh clone of 6d17518 (the records commit of this run)
+with an empty HOME: ``7 passed, 0 failed``, exit 0, in 13 min 28 s. The
+steps signoff-function-eco1 (lock, design, bench, coverage and mutants of
+the patched copy; the lock is not applicable without the locked folder) and
+eco1-decode are new.
+
 Not run
 -------
 
