@@ -150,10 +150,10 @@ Tools
 ========================== =======================================================
 Step                       Tool and version
 ========================== =======================================================
-Synthesis                  gatesyn 0.19.0 (tools/README.rst)
-Placement and routing      laypnr 0.25.0
-Simulation                 Poppy 2026-12-14, Verilator 5.046 for sign-off's bench
-Equivalence                eqcheck 0.14.0
+Synthesis, placement and   the build machine's tools, whose versions and steps
+routing, simulation,       tools/README.rst gives
+equivalence
+Sign-off's bench           Verilator 5.046
 Sign-off                   signoff 1.6d, on Yosys 0.69, OpenROAD 26Q2, KLayout 0.30.8
 Protocol models            Rumur v2025.02.02
 ========================== =======================================================

@@ -74,7 +74,7 @@ ECO stages
    ECO 1: _010107_ (core down, inverted) has 2 loads
    ECO 1: 15 cells added, 2 loads moved to eco1_launch_ok
    ECO 1: 480 fill cells taken out
-   Verdict: EQUIVALENT (exit 0) ... eqcheck exit 0 after 27 s
+   proof of the edited netlist against the patched RTL: equivalent, in 27 s
    ECO 1: 0 router violations after the first detailed route
    ECO 1: antenna check round 1, 0 nets
    ECO 1: after routing, through the change setup 5398.1 ps, hold 20.9 ps; 0 slew and 0 capacitance violations
