@@ -119,6 +119,10 @@ addition:
 - The decode steps run the core and lane resets with traffic settled, not in
   the middle of a burst. Only the APB reset is stepped through with traffic
   running.
+- The ECO's route stage repairs only hold through the change. A setup miss
+  through it, or a slew or capacitance violation, stops the stage instead of
+  being repaired. None was seen (setup +5,398.1 ps through the change, no
+  slew or capacitance violation).
 - The ECO's decode gates are written by hand in its edit script. The
   equivalence proof, sign-off's equiv and rtl checks and the own decode check
   judge them, but a second ECO would need its own gate list.

@@ -50,7 +50,11 @@ equivalence                  Proves the edited netlist against the patched RTL
                              before any detailed routing
 ``8_2_eco1_route``           Routes the touched nets, checks antennas, and
                              repairs hold on the paths through the change
-                             when the extracted layout misses the margin
+                             when the extracted layout misses the margin.
+                             A setup miss through the change, or a slew or
+                             capacitance violation anywhere, stops the stage
+                             instead, since the change has nanoseconds of
+                             setup to spare and none was seen
 ``6_final``, GDS             The 1.0 final stage and GDS merge on the ECO's
                              folder
 =========================== ==================================================
