@@ -550,6 +550,69 @@ ports stand unconnected and scan_out is driven low. The chains are stitched by
 location after the first global placement. Shift runs at 100 MHz with scan_clk
 on all five clock pins and 40% of the period for the scan ports in and out.
 
+The 1.25 GHz grade (release 1.2)
+--------------------------------
+
+Release 1.2 runs core_clk at 0.8 ns from the 1.1 RTL, unchanged, with the same
+die, pins and registers. Only synthesis, placement, the trees, routing and the
+closing ECO differ. A core path then has 775 ps (800 - 25) in place of 863.9
+ps, and the trace ports 800 - 445 - 25 = 330 ps for clock to output and the
+wire to the east pins, in place of 418.9 ps.
+
+Paths at risk
+~~~~~~~~~~~~~
+
+The 1.0 layout met 0.8889 ns with +46.9 ps at SS (run R11), so every core
+path with less than 89 ps there misses at 0.8 ns unless it is rebuilt. The
+worst endpoints of the 1.0 sign-off, and the groups that share their logic
+depth, are:
+
+- the event counters in u_regs (counter carry chains, +46.9 ps at 0.8889 ns)
+- the pending-table match and retire loop behind the mode registers
+  (mr1/mr2 to the conflict flags, +52.7 ps)
+- the FIFO read side, from the write pointer synchronizer to the level count
+  (+59.9 ps)
+- the 256-bit shadow compare beside the SRAM read data, whose 240 ps of
+  derated clock to output leaves about 535 ps at 0.8 ns
+- the ECC syndrome and correction ahead of the SRAM write data
+- the trace output and trace_ready paths, which lose 89 ps of their budget
+
+The crossings keep their bounds, except that those launched from core_clk are
+bounded by the new period (800 ps) in place of 888.9 ps.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps for the 0.8 ns clock and takes LVT and SLVT cells only where a
+path needs them. Flops, clock gates and scan flops stay RVT as in 1.0, and the
+clock buffers LVT. A trial synthesis of the 1.1 sources for 0.8 ns gave 88.0%
+RVT, 8.5% LVT and 3.4% SLVT cells, at the area of the 1.0 netlist (17,633
+against 17,658 um2). Layout repair may swap further cells to lower thresholds.
+We aim at 10% SLVT or less, well inside the 32% limit, so that leakage and the
+idle ratio stay near 1.0's.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in 1.0. The aims stay 40 ps of skew (half the
+budget) and an insertion near 1.0's 312.8 ps for core_clk, within the 350 ps
+limit. Skew costs a larger share of the shorter period, so a tree that gives
+more than 40 ps is read path by path before it is accepted. The lanes keep
+their aims of about 200 ps insertion and 50 ps spread. They are rebuilt with
+the rest, and the lane data sheet is compared with 1.1's.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan, macro places, channels, fences and power grid stay as in 1.0.
+The outline may not move, the pins are those of the 1.0 layout (the pin file
+flow/pins.txt, written from its final DEF), and the trial netlist starts at
+53.9% utilization, inside the floorplan check's band. The 1.0 layout routed
+with no overflow and its worst paths lie inside the units, not across the
+floorplan, so no reason to move a macro or fence was found. A synthesis for
+0.8 ns that left the band would be brought back by synthesis or placement
+settings, never by a new outline.
+
 Status
 ------
 
