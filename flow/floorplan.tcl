@@ -213,97 +213,168 @@ foreach lane $lane_order {
 }
 
 # PINS
-# Lane pins face their own fence on the west edge, with the clock pin at the
-# middle of the fence. Trace and APB pins share the east edge of the band, and
-# the core clock and reset enter at the middle of the south edge.
-set assigned [dict create]
-proc pin_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_name $port]
+# A drop-in grade takes every signal pin from the pin file, as the released
+# layout has it (pin_file in its settings). Otherwise the pins are placed here.
+proc place_pins_from_file {path} {
+  set block [block]
+  set tech [[ord::get_db] getTech]
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set placed [dict create]
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    switch [lindex $fields 0] {
+      units {
+        if {[lindex $fields 1] != [$block getDbUnitsPerMicron]} {
+          error "Pins: $path is in [lindex $fields 1] units a micron, the block in [$block getDbUnitsPerMicron]"
+        }
+      }
+      die {
+        set die [$block getDieArea]
+        if {[lrange $fields 1 4] ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+          error "Pins: $path is for the die [lrange $fields 1 4]"
+        }
+      }
+      pin {
+        if {[llength $fields] != 8} {
+          error "Pins: unread line in $path: $line"
+        }
+        lassign $fields - name direction layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+          error "Pins: $path names $name, which is no port"
+        }
+        if {[$bterm getIoType] ne $direction} {
+          error "Pins: $name is [$bterm getIoType] here and $direction in $path"
+        }
+        if {[dict exists $placed $name] || [llength [$bterm getBPins]] != 0} {
+          error "Pins: $name has a pin already"
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+          error "Pins: no layer $layer_name for $name"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus PLACED
+        dict set placed $name 1
+      }
+      default {
+        error "Pins: unread line in $path: $line"
+      }
     }
   }
-  return [lsort -unique $names]
-}
-proc claim {names} {
-  foreach name $names {
-    dict set ::assigned $name 1
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $placed [$bterm getName]]} {
+      error "Pins: port [$bterm getName] is not in $path"
+    }
   }
-  return $names
+  puts "Pins: [dict size $placed] pins from $path"
 }
 
-set scan_east [list $scan_enable_port]
-dict for {chain domain} $scan_chain_domain {
-  set ports [list "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"]
-  set lane_of_chain ""
+if {[info exists pin_file] && $pin_file ne ""} {
+  place_pins_from_file $pin_file
+} else {
+  # Lane pins face their own fence on the west edge, with the clock pin at the
+  # middle of the fence. Trace and APB pins share the east edge of the band, and
+  # the core clock and reset enter at the middle of the south edge.
+  set assigned [dict create]
+  proc pin_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports -quiet $pattern] {
+        lappend names [get_name $port]
+      }
+    }
+    return [lsort -unique $names]
+  }
+  proc claim {names} {
+    foreach name $names {
+      dict set ::assigned $name 1
+    }
+    return $names
+  }
+
+  set scan_east [list $scan_enable_port]
+  dict for {chain domain} $scan_chain_domain {
+    set ports [list "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"]
+    set lane_of_chain ""
+    foreach lane $lane_order {
+      if {$lane_clock($lane) eq $domain} {
+        set lane_of_chain $lane
+      }
+    }
+    if {$lane_of_chain eq ""} {
+      lappend scan_east {*}$ports
+    } else {
+      lappend lane_scan($lane_of_chain) {*}$ports
+    }
+  }
+
   foreach lane $lane_order {
-    if {$lane_clock($lane) eq $domain} {
-      set lane_of_chain $lane
+    lassign $lane_span($lane) bottom top
+    set clock_port $lane_clock($lane)
+    place_pin -pin_name $clock_port -layer M4 -force_to_die_boundary \
+      -location [list 0 [microns [expr {($bottom + $top) / 2}]]]
+    claim $clock_port
+    set names [pin_names $lane_port_patterns($lane)]
+    set names [lsearch -all -inline -not -exact $names $clock_port]
+    lappend names {*}$lane_scan($lane)
+    set_io_pin_constraint -pin_names [claim $names] \
+      -region left:[microns [expr {$bottom + $row_height}]]-[microns [expr {$top - $row_height}]]
+  }
+
+  set east_names {}
+  foreach patterns $east_port_groups {
+    lappend east_names [pin_names $patterns]
+  }
+  set east_count 0
+  foreach names $east_names {
+    incr east_count [llength $names]
+  }
+  set east_top $band_top
+  foreach names $east_names {
+    set height [expr {($band_top - $core_lly) * [llength $names] / $east_count}]
+    set east_bottom [expr {$east_top - $height}]
+    set_io_pin_constraint -pin_names [claim $names] \
+      -region right:[microns [expr {$east_bottom + $row_height}]]-[microns [expr {$east_top - $row_height}]]
+    set east_top $east_bottom
+  }
+
+  # Scan ports on the east side stand beside the macro row, on M6 above the
+  # macro blockages.
+  set scan_step [expr {($core_ury - $band_top) / ([llength $scan_east] + 1)}]
+  set y [expr {$core_ury - $scan_step}]
+  foreach name $scan_east {
+    place_pin -pin_name $name -layer M6 -force_to_die_boundary -location [list [microns $die_urx] [microns $y]]
+    claim $name
+    set y [expr {$y - $scan_step}]
+  }
+
+  set middle [expr {$die_urx / 2}]
+  set offset [dbu 2.0]
+  foreach name $south_ports {
+    place_pin -pin_name $name -layer M5 -force_to_die_boundary -location [list [microns $middle] 0]
+    claim $name
+    set middle [expr {$middle + $offset}]
+  }
+
+  foreach port [get_ports *] {
+    set name [get_name $port]
+    if {![dict exists $assigned $name]} {
+      error "Floorplan: port $name has no side"
     }
   }
-  if {$lane_of_chain eq ""} {
-    lappend scan_east {*}$ports
-  } else {
-    lappend lane_scan($lane_of_chain) {*}$ports
-  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 }
-
-foreach lane $lane_order {
-  lassign $lane_span($lane) bottom top
-  set clock_port $lane_clock($lane)
-  place_pin -pin_name $clock_port -layer M4 -force_to_die_boundary \
-    -location [list 0 [microns [expr {($bottom + $top) / 2}]]]
-  claim $clock_port
-  set names [pin_names $lane_port_patterns($lane)]
-  set names [lsearch -all -inline -not -exact $names $clock_port]
-  lappend names {*}$lane_scan($lane)
-  set_io_pin_constraint -pin_names [claim $names] \
-    -region left:[microns [expr {$bottom + $row_height}]]-[microns [expr {$top - $row_height}]]
-}
-
-set east_names {}
-foreach patterns $east_port_groups {
-  lappend east_names [pin_names $patterns]
-}
-set east_count 0
-foreach names $east_names {
-  incr east_count [llength $names]
-}
-set east_top $band_top
-foreach names $east_names {
-  set height [expr {($band_top - $core_lly) * [llength $names] / $east_count}]
-  set east_bottom [expr {$east_top - $height}]
-  set_io_pin_constraint -pin_names [claim $names] \
-    -region right:[microns [expr {$east_bottom + $row_height}]]-[microns [expr {$east_top - $row_height}]]
-  set east_top $east_bottom
-}
-
-# Scan ports on the east side stand beside the macro row, on M6 above the
-# macro blockages.
-set scan_step [expr {($core_ury - $band_top) / ([llength $scan_east] + 1)}]
-set y [expr {$core_ury - $scan_step}]
-foreach name $scan_east {
-  place_pin -pin_name $name -layer M6 -force_to_die_boundary -location [list [microns $die_urx] [microns $y]]
-  claim $name
-  set y [expr {$y - $scan_step}]
-}
-
-set middle [expr {$die_urx / 2}]
-set offset [dbu 2.0]
-foreach name $south_ports {
-  place_pin -pin_name $name -layer M5 -force_to_die_boundary -location [list [microns $middle] 0]
-  claim $name
-  set middle [expr {$middle + $offset}]
-}
-
-foreach port [get_ports *] {
-  set name [get_name $port]
-  if {![dict exists $assigned $name]} {
-    error "Floorplan: port $name has no side"
-  }
-}
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]

@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade's own settings, named by PNR_GRADE_SETTINGS, follow the base
+# settings and replace what differs. The base grade names none.
+if {[info exists ::env(PNR_GRADE_SETTINGS)] && $::env(PNR_GRADE_SETTINGS) ne ""} {
+  source $::env(PNR_GRADE_SETTINGS)
+}
+
 # TOOL OPTIONS
 # The router build may take options beyond OpenROAD's. PNR_TOOL_OPTIONS names
 # a file that sets tool_options(COMMAND) to them, and commands without an

@@ -6,6 +6,7 @@ import gzip
 import re
 import sys
 from bisect import bisect_right
+from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
 TOP = "dcc"
@@ -73,6 +74,94 @@ def lef_macro(text):
             fail(f"LEF pin {match.group(1)} has no shape")
         pins[match.group(1)] = use.group(1) if use else "SIGNAL"
     return (float(size.group(1)), float(size.group(2))), pins
+
+
+# LEF AGAINST A RELEASED ONE
+def exact(value, source):
+    try:
+        number = Decimal(value)
+    except InvalidOperation:
+        number = None
+    if number is None or not number.is_finite():
+        fail(f"cannot read the number {value} in {source}")
+    return number
+
+
+# Every statement inside a PIN must be one of the forms below. Anything else,
+# such as a POLYGON or a VIA shape, fails the check instead of being dropped.
+def read_abstract(text, source):
+    macro = re.search(rf"^MACRO {TOP}\n(.*?)^END {TOP}\b", text, re.M | re.S)
+    if not macro:
+        fail(f"no MACRO {TOP} in {source}")
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", macro.group(1), re.M)
+    if not size:
+        fail(f"no SIZE in {source}")
+    size = (exact(size.group(1), source), exact(size.group(2), source))
+
+    pins = {}
+    name = port = layer = None
+    first_line = text.count("\n", 0, macro.start(1)) + 1
+    for number, line in enumerate(macro.group(1).splitlines(), first_line):
+        words = line.split()
+        where = f"line {number} of {source}"
+        if not words:
+            continue
+        if name is None:
+            if words[0] == "PIN":
+                if len(words) != 2 or words[1] in pins:
+                    fail(f"cannot read the PIN at {where}")
+                name, direction, use, ports = words[1], None, None, []
+            continue
+        if port is None:
+            if words[0] in ("DIRECTION", "USE") and len(words) == 3 and words[2] == ";":
+                if words[0] == "DIRECTION":
+                    direction = words[1]
+                else:
+                    use = words[1]
+            elif words == ["PORT"]:
+                port, layer = [], None
+            elif words == ["END", name]:
+                if not ports:
+                    fail(f"PIN {name} has no PORT in {source}")
+                pins[name] = (direction, use, tuple(sorted(ports)))
+                name = None
+            else:
+                fail(f"cannot read PIN {name} at {where}: {line.strip()}")
+        elif words[0] == "LAYER" and len(words) == 3 and words[2] == ";":
+            layer = words[1]
+        elif words[0] == "RECT" and len(words) == 6 and words[5] == ";" and layer:
+            port.append((layer,) + tuple(exact(value, where) for value in words[1:5]))
+        elif words == ["END"]:
+            if not port:
+                fail(f"a PORT of PIN {name} has no RECT in {source}")
+            ports.append(tuple(sorted(port)))
+            port = None
+        else:
+            fail(f"cannot read PIN {name} at {where}: {line.strip()}")
+    if name is not None:
+        fail(f"PIN {name} has no END in {source}")
+    if not pins:
+        fail(f"no pins in {source}")
+    return size, pins
+
+
+def compare_lefs(text, reference_text, source="the LEF", reference_source="the reference LEF"):
+    _, pins = read_abstract(text, source)
+    _, reference_pins = read_abstract(reference_text, reference_source)
+    return sorted(name for name in pins.keys() | reference_pins.keys() if pins.get(name) != reference_pins.get(name))
+
+
+def check_reference_lef(path, reference_path):
+    text, reference_text = read_text(path), read_text(reference_path)
+    size, pins = read_abstract(text, str(path))
+    reference_size, _ = read_abstract(reference_text, str(reference_path))
+    if size != reference_size:
+        fail(f"LEF SIZE {size[0]} BY {size[1]} against {reference_size[0]} BY {reference_size[1]} in {reference_path}")
+    names = compare_lefs(text, reference_text, str(path), str(reference_path))
+    if names:
+        more = f" and {len(names) - 10} more" if len(names) > 10 else ""
+        fail(f"LEF pins differ from {reference_path}: {', '.join(names[:10])}{more}")
+    print(f"views: LEF SIZE and {len(pins)} pins equal to {reference_path}")
 
 
 # LIBERTY
@@ -373,7 +462,7 @@ def check_lanes(folder, sheet_path):
 
 class Arguments(argparse.ArgumentParser):
     def error(self, message):
-        fail(f"usage: check_views.py HANDOFF_DIR FINAL_DEF [--datasheet RST] ({message})")
+        fail(f"usage: check_views.py HANDOFF_DIR FINAL_DEF [--datasheet RST] [--reference-lef LEF] ({message})")
 
 
 def main():
@@ -381,8 +470,14 @@ def main():
     parser.add_argument("handoff_dir", type=Path)
     parser.add_argument("final_def", type=Path)
     parser.add_argument("--datasheet", type=Path, default=REPOSITORY / "build" / "pnr" / "reports" / "lane_datasheet.rst")
+    parser.add_argument("--reference-lef", type=Path)
     arguments = parser.parse_args()
     folder = arguments.handoff_dir
+
+    # Abstract against a released one
+    if arguments.reference_lef:
+        check_reference_lef(folder / f"{TOP}.lef", arguments.reference_lef)
+
     layout = read_text(arguments.final_def)
     width, height = def_outline(layout)
     layout_pins = def_pins(layout)
