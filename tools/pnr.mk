@@ -9,7 +9,7 @@ PNR_THREADS := 8
 PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= build/synth/dcc_synth.v
 PNR_SDC     ?= constraints/dcc_func.sdc
-PNR_SHIFT_SDC := constraints/dcc_shift.sdc
+PNR_SHIFT_SDC ?= constraints/dcc_shift.sdc
 export FLOW_HOME PNR_DIR PNR_NETLIST PNR_SDC
 
 # Options of the router's own, beyond OpenROAD's, that the flow adds to its
@@ -21,7 +21,13 @@ export PNR_TOOL_OPTIONS
 PNR_ECO ?= 1
 PNR_FINAL_SOURCE := $(if $(filter 1,$(PNR_ECO)),7_eco_2,5_route)
 
-PNR_LIBRARY := flow/settings.tcl flow/setup.tcl $(PNR_TOOL_OPTIONS)
+# A speed grade names its settings file and the files that it reads (the pin
+# file); the base grade names none.
+PNR_GRADE_SETTINGS ?=
+PNR_GRADE_INPUTS   ?=
+export PNR_GRADE_SETTINGS
+
+PNR_LIBRARY := flow/settings.tcl flow/setup.tcl $(PNR_TOOL_OPTIONS) $(PNR_GRADE_SETTINGS) $(PNR_GRADE_INPUTS)
 PNR_RUN      = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_DIR)/logs/$(1).log
 
 .DELETE_ON_ERROR:

@@ -5,6 +5,7 @@ include tools/pnr.mk
 -include tools/sim.mk
 include tools/dft.mk
 include tools/eco.mk
+include tools/grade.mk
 
 .PHONY: floorplan place cts route final eco
 floorplan: pnr-floorplan
