@@ -19,29 +19,44 @@ all: place
 help:
 	@echo "make synth | floorplan | place | equivalence | bench | xcheck | model"
 	@echo "make layout | layout-checks | handoff | early | checks | ci | signoff | own-checks"
-	@echo "make eco1-layout | eco1-bench | own-checks-eco1 | handoff-1.0"
+	@echo "make eco1-layout | eco1-bench | own-checks-eco1 | handoff-1.1 | handoff-1.0"
+	@echo "make grade-synth | grade-place | grade-layout | grade-bench | early-1250 | own-checks-1250 | handoff"
 
 include tools/tools.mk
 -include model/model.mk
 
 # SIGN-OFF
-# make signoff builds release 1.0 from the RTL to GDS, applies ECO 1 to its routed
-# database (release 1.1), signs off both configurations, runs the project's own
-# checks of the targets that sign-off does not measure on both databases, and
-# writes the hand-off views of 1.1. Each step runs even when an earlier one fails,
-# and the target fails at the end if any did.
-.PHONY: signoff own-checks own-checks-eco1 power-ratio early ci-signoff ci-signoff-eco1
+# make signoff builds release 1.0 from the RTL to GDS, applies ECO 1 to its routed database
+# (release 1.1), builds the 1.25 GHz grade from the 1.1 sources (release 1.2), signs off the three
+# configurations one after the other, runs the project's own checks of the targets that sign-off
+# does not measure on the three databases, and writes the hand-off views of 1.1 and 1.2. The own
+# checks of a database run beside the sign-off of the same database, each with its log in build/.
+# Each step runs even when an earlier one fails, and the target fails at the end if any did.
+.PHONY: signoff own-checks own-checks-eco1 own-checks-1250 power-ratio early early-1250 ci-signoff ci-signoff-eco1 \
+        ci-signoff-1250
 # A release run applies the release bars, under which nothing may stand open.
 SIGNOFF_FLAGS ?= --release
 
-signoff: synth layout
+# sign-off configuration, own-checks target
+define signoff_with_checks
+( $(MAKE) --no-print-directory $(2) > $(BUILD)/$(2).log 2>&1 ) & checks=$$!; \
+$(SIGNOFF) run $(1) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+wait $$checks || status=1; \
+echo "== $(2)"; cat $(BUILD)/$(2).log
+endef
+
+signoff:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco1-layout || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-eco1 || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) --no-print-directory -j 2 synth grade-synth || status=1; \
+	$(MAKE) --no-print-directory layout || status=1; \
+	$(MAKE) --no-print-directory eco1-layout || status=1; \
+	$(MAKE) --no-print-directory grade-layout || status=1; \
+	$(call signoff_with_checks,$(CONFIG),own-checks); \
+	$(call signoff_with_checks,$(ECO_CONFIG),own-checks-eco1); \
+	$(MAKE) --no-print-directory grade-rtl || status=1; \
+	$(call signoff_with_checks,$(GRADE_CONFIG),own-checks-1250); \
+	$(MAKE) --no-print-directory handoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 own-checks:
@@ -70,6 +85,25 @@ own-checks-eco1:
 	python3 scripts/check_eco_decode.py || status=1; \
 	$(MAKE) eco1-bench-random || status=1; \
 	$(MAKE) eco-picture || status=1; \
+	exit $$status
+
+# The same checks on the grade's database. Its pins and constraints must still be what their
+# sources give, its global placement netlist is proved against the 1.1 sources, and its bench,
+# random starts and power runs take the 0.8 ns core period.
+own-checks-1250:
+	@status=0; \
+	$(MAKE) grade-sdc-check || status=1; \
+	$(MAKE) grade-pins-check || status=1; \
+	$(MAKE) grade-layout-checks || status=1; \
+	$(MAKE) grade-scan-sim || status=1; \
+	$(MAKE) grade-xcheck || status=1; \
+	$(MAKE) power-ratio CONFIG=$(GRADE_CONFIG) POWER_DIR=$(BUILD)/signoff/g1250 || status=1; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/g1250/pnr/3_place.def || status=1; \
+	python3 scripts/check_shift_exceptions.py --netlist $(BUILD)/g1250/pnr/6_final.v \
+	  --sdc constraints/dcc_1250_shift.sdc || status=1; \
+	$(MAKE) grade-equivalence || status=1; \
+	$(MAKE) grade-bench-random || status=1; \
+	$(MAKE) grade-picture || status=1; \
 	exit $$status
 
 .PHONY: layout-checks-eco1 eco-picture
@@ -104,16 +138,22 @@ ci-signoff:
 ci-signoff-eco1: eco1-rtl
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1
 
+ci-signoff-1250: grade-rtl
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_1250
+
 early: $(BUILD)/pnr/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early
+
+early-1250: grade-place grade-rtl
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(BUILD)/g1250/pnr/3_place.odb --out $(BUILD)/signoff/early_1250
 
 # UNIT PICTURE
 # The placement and the routed layout with each unit in its own colour.
 PYTHON_EXE ?= python3
 .PHONY: unit-picture
-unit-picture: $(BUILD)/pnr/3_place.units.png $(BUILD)/pnr/6_final.units.png
+unit-picture: $(PNR_DIR)/3_place.units.png $(PNR_DIR)/6_final.units.png
 
-$(BUILD)/pnr/%.units.png: $(BUILD)/pnr/%.def scripts/unit_picture.py flow/settings.tcl
+$(PNR_DIR)/%.units.png: $(PNR_DIR)/%.def scripts/unit_picture.py flow/settings.tcl
 	$(PYTHON_EXE) scripts/unit_picture.py $< $@
 
 # OWN CHECKS

@@ -28,6 +28,12 @@ step signoff-early make early
 step floorplan-targets make checks
 step signoff-function-eco1 make ci-signoff-eco1
 step eco1-decode python3 scripts/check_eco_decode.py
+step grade-constraints make grade-sdc-check
+step signoff-function-1250 make ci-signoff-1250
+step flow-to-placement-1250 make grade-place
+step equivalence-1250 make grade-equivalence
+step signoff-early-1250 make early-1250
+step floorplan-1250 python3 scripts/check_floorplan.py --def build/g1250/pnr/3_place.def
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -145,6 +145,7 @@ def read_sheet(path):
 # COMPARISON
 def compare(before, after, tolerance):
     findings = []
+    moves = []
     differences = []
     keys = set(before) | set(after)
     for key in sorted(keys, key=lambda key: ((before.get(key) or after[key])["line"], key)):
@@ -168,10 +169,10 @@ def compare(before, after, tolerance):
             # The sheet gives 0.1 ps, so a difference of exactly the tolerance must
             # not fail on the binary rounding of the subtraction.
             if abs(difference) > tolerance + 1e-9:
-                findings.append(f"{table}: {name} {corner} {quantity} moves by "
+                moves.append(f"{table}: {name} {corner} {quantity} moves by "
                                 f"{difference:+.1f} ps "
                                 f"({old[quantity]:.1f} to {new[quantity]:.1f})")
-    return findings, differences
+    return findings, moves, differences
 
 
 def lane_maxima(differences):
@@ -182,7 +183,7 @@ def lane_maxima(differences):
     return maxima
 
 
-def write_report(path, before_path, after_path, differences, tolerance, passed):
+def write_report(path, before_path, after_path, differences, tolerance, passed, moves=None):
     maxima = lane_maxima(differences)
     headers = ["Lane", "Corner", "Setup", "Hold", "Setup margin", "Hold margin"]
     rows = []
@@ -213,6 +214,10 @@ def write_report(path, before_path, after_path, differences, tolerance, passed):
             rule, line(headers), rule]
     text += [line(row) for row in rows]
     text += [rule, ""]
+    if moves is not None:
+        text += [f"Figures that move by more than {tolerance:.1f} ps: {len(moves)}.", ""]
+        text += [f"- {move}" for move in moves]
+        text += [""]
     try:
         with open(path, "w") as handle:
             handle.write("\n".join(text))
@@ -229,6 +234,8 @@ def main():
     parser.add_argument("after", metavar="AFTER.rst")
     parser.add_argument("--tolerance", type=float, default=1.0, help="largest difference, ps")
     parser.add_argument("--report", metavar="OUT.rst", help="RST table of the largest differences")
+    parser.add_argument("--list-moves", action="store_true",
+                        help="list the figures beyond the tolerance instead of failing on them")
     args = parser.parse_args()
     if not math.isfinite(args.tolerance) or args.tolerance < 0:
         parser.error("the tolerance must be a finite number of ps, 0 or more")
@@ -244,8 +251,10 @@ def main():
     for name in sorted(set(before_tables) ^ set(after_tables)):
         side = "first" if name in before_tables else "second"
         findings.append(f"table {name} is in the {side} sheet only")
-    more, differences = compare(before, after, args.tolerance)
+    more, moves, differences = compare(before, after, args.tolerance)
     findings += more
+    if not args.list_moves:
+        findings += moves
     if not differences:
         findings.append("no figures compared")
 
@@ -267,11 +276,16 @@ def main():
     if len(findings) > 20:
         print(f"compare_datasheets: and {len(findings) - 20} more findings")
 
+    if args.list_moves:
+        print(f"compare_datasheets: {len(moves)} figures move by more than {args.tolerance:.1f} ps")
+        for move in moves[:20]:
+            print(f"compare_datasheets: {move}")
+
     passed = not findings
     written = True
     if args.report:
         written = write_report(args.report, args.before, args.after, differences,
-                               args.tolerance, passed)
+                               args.tolerance, passed, moves if args.list_moves else None)
     if not written:
         sys.exit(1)
     if passed:

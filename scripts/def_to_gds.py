@@ -63,7 +63,10 @@ def main():
         fail(f"{len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
 
     texts = sum(1 for layer in layout.layer_indexes() for _ in top.shapes(layer).each(pya.Shapes.STexts))
-    layout.write(gds_file)
+    # Time stamps are left out, so that the same layout gives the same bytes.
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print(f"GDS: {gds_file} with top {top.name}, {layout.cells()} cells, {texts} pin labels")
 
 
