@@ -143,20 +143,21 @@ $(ECO_REPORTS)/lane_datasheet_compare.rst: $(PNR_REPORTS)/lane_datasheet.rst $(E
 	  --report $@.new && mv $@.new $@
 
 # HAND-OFF VIEWS OF 1.1
-# As for 1.0, from the ECO database, except the SPEF. The router's extraction counts the cells' pin
-# shapes and the SRAMs' obstructions under every wire and read 8.5% more capacitance than sign-off's
-# extraction of the same layout, with no setting that turns that off. The SPEF that is handed off
-# is therefore written by the open extractor that sign-off runs, from the final DEF, and must hold
-# sign-off's total within 2%. The Liberty views are timed as in 1.0, on the router's own SPEF:
-# on sign-off's parasitics the router's delay calculation read 4.4 ps more hold than sign-off's
-# timer at a lane pin (dq0_dmi[7], FF), beyond the view check's 4.0 ps.
-ECO_HANDOFF := $(BUILD)/handoff
+# make handoff-1.1 writes them to build/handoff_1.1, from the ECO database, as for 1.0 except
+# the SPEF. The router's extraction counts the cells' pin shapes and the SRAMs' obstructions under
+# every wire and read 8.5% more capacitance than sign-off's extraction of the same layout, with no
+# setting that turns that off. The SPEF that is handed off is therefore written by the open
+# extractor that sign-off runs, from the final DEF, and must hold sign-off's total within 2%. The
+# Liberty views are timed as in 1.0, on the router's own SPEF: on sign-off's parasitics the
+# router's delay calculation read 4.4 ps more hold than sign-off's timer at a lane pin
+# (dq0_dmi[7], FF), beyond the view check's 4.0 ps.
+ECO_HANDOFF := $(BUILD)/handoff_1.1
 ECO_HANDOFF_RUN = PNR_DIR=$(ECO_PNR) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_VIEW=$(1) $(LAYPNR) -threads $(PNR_THREADS) \
   -no_splash -exit -log $(ECO_HANDOFF)/logs/$(1).log flow/handoff.tcl >/dev/null || \
   { tail -20 $(ECO_HANDOFF)/logs/$(1).log; exit 1; }
 ECO_SIGNOFF_SPEF := $(BUILD)/signoff/dcc_eco1/parasitics/SS.spef
 
-.PHONY: handoff
+.PHONY: handoff-1.1
 $(ECO_HANDOFF)/views.stamp: $(PNR_LIBRARY) flow/handoff.tcl scripts/check_views.py scripts/handoff_spef.tcl \
   scripts/compare_spef.py $(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds $(PNR_SDC) \
   $(PNR_SHIFT_SDC) $(ECO_REPORTS)/lane_datasheet.rst FORCE
@@ -182,4 +183,4 @@ $(ECO_HANDOFF)/views.done: $(ECO_HANDOFF)/views.stamp
 	python3 scripts/check_views.py $(ECO_HANDOFF) $(ECO_PNR)/6_final.def --datasheet $(ECO_REPORTS)/lane_datasheet.rst
 	@touch $@
 
-handoff: $(ECO_HANDOFF)/views.done
+handoff-1.1: $(ECO_HANDOFF)/views.done

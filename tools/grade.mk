@@ -17,7 +17,7 @@ GRADE_PERIOD   := 0.8
 # The layout rules of the base flow, on the grade's folder, netlist, constraints and settings.
 GRADE_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_PNR) PNR_NETLIST=$(GRADE_SYNTH) \
   PNR_SDC=$(GRADE_SDC) PNR_SHIFT_SDC=$(GRADE_SHIFT_SDC) PNR_GRADE_SETTINGS=$(GRADE_SETTINGS) \
-  PNR_GRADE_INPUTS=$(GRADE_PINS) HANDOFF_DIR=$(GRADE_DIR)/handoff
+  PNR_GRADE_INPUTS=$(GRADE_PINS)
 
 .PHONY: grade-sdc grade-sdc-check grade-pins grade-pins-check grade-rtl grade-synth grade-place \
         grade-layout grade-equivalence grade-bench grade-layout-checks
@@ -80,8 +80,29 @@ grade-place: $(GRADE_SYNTH)
 grade-layout: $(GRADE_SYNTH)
 	@$(GRADE_MAKE) layout
 
-grade-layout-checks:
-	@$(GRADE_MAKE) layout-checks
+# LAYOUT CHECKS
+# Clock insertion and spread, the SLVT share and the lane data sheet as for 1.0. The lanes are
+# rebuilt, so their data sheet is compared with 1.1's and every figure that moves by more than
+# 5 ps is listed in the comparison for the run record.
+GRADE_REPORTS := $(GRADE_PNR)/reports
+
+grade-layout-checks: $(ECO_REPORTS)/lane_datasheet.rst
+	@status=0; \
+	$(GRADE_MAKE) layout-checks || status=1; \
+	python3 scripts/compare_datasheets.py $(ECO_REPORTS)/lane_datasheet.rst $(GRADE_REPORTS)/lane_datasheet.rst \
+	  --tolerance 5 --list-moves --report $(GRADE_REPORTS)/lane_datasheet_compare.rst || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS OF 1.2
+# make handoff writes them to build/handoff. The SPEF comes from the open extractor that sign-off
+# runs and must hold sign-off's total, and the abstract must equal the 1.1 abstract in size and
+# in every pin.
+GRADE_SIGNOFF_SPEF := $(BUILD)/signoff/dcc_1250/parasitics/SS.spef
+
+.PHONY: handoff
+handoff: $(ECO_HANDOFF)/views.done
+	@$(GRADE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SIGNOFF_SPEF=$(GRADE_SIGNOFF_SPEF) \
+	  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF)/dcc.lef
 
 # EQUIVALENCE
 # The netlist of global placement against the 1.1 sources, guided by the grade's synthesis.
@@ -94,3 +115,22 @@ grade-equivalence: grade-place
 # The 1.1 bench at the grade's core period.
 grade-bench: $(ECO_DIR)/design.json
 	@$(MAKE) --no-print-directory bench $(ECO_BENCH) BENCH_DIR=$(GRADE_DIR)/bench BENCH_PERIOD=$(GRADE_PERIOD)
+
+# SCAN, PICTURES AND RANDOM STARTS
+.PHONY: grade-scan-sim grade-picture grade-bench-random grade-xcheck
+grade-scan-sim:
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(GRADE_PNR)/6_final.v SCAN_CHAINS=$(GRADE_PNR)/scan_chains.txt \
+	  SCAN_DIR=$(BUILD)/dft/scan_1250
+
+grade-picture:
+	@$(GRADE_MAKE) unit-picture PNR_DIR=$(GRADE_PNR)
+
+grade-bench-random: $(ECO_DIR)/design.json
+	@$(MAKE) --no-print-directory bench-random $(ECO_BENCH) BENCH_DIR=$(GRADE_DIR)/bench BENCH_PERIOD=$(GRADE_PERIOD)
+
+grade-xcheck: $(ECO_DIR)/design.json
+	@$(MAKE) --no-print-directory xcheck $(ECO_BENCH) BENCH_DIR=$(GRADE_DIR)/bench BENCH_PERIOD=$(GRADE_PERIOD)
+
+.PHONY: grade-worst-paths
+grade-worst-paths:
+	@$(GRADE_MAKE) worst-paths

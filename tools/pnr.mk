@@ -153,8 +153,16 @@ HANDOFF_RUN    = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(LAYPNR) -threads
   { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 
 .PHONY: handoff-1.0
+# A grade's views take the SPEF of the open extractor that sign-off runs, checked against
+# sign-off's own (HANDOFF_SIGNOFF_SPEF), and its abstract must equal a released one
+# (HANDOFF_REFERENCE_LEF). The router's extraction counts the cells' pin shapes and the SRAMs'
+# obstructions under every wire; the Liberty views stay timed on it, as in 1.0 and 1.1.
+HANDOFF_SIGNOFF_SPEF  ?=
+HANDOFF_REFERENCE_LEF ?=
+
 $(HANDOFF_DIR)/views.stamp: $(PNR_LIBRARY) flow/handoff.tcl scripts/check_views.py \
-  $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_REPORTS)/lane_datasheet.rst pnr-force
+  $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_REPORTS)/lane_datasheet.rst \
+  $(if $(HANDOFF_SIGNOFF_SPEF),scripts/handoff_spef.tcl scripts/compare_spef.py $(PNR_DIR)/6_final.def) pnr-force
 	@mkdir -p $(HANDOFF_DIR)
 	@{ $(LAYPNR) -version; sha256sum $(filter-out pnr-force,$^); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
@@ -168,7 +176,33 @@ $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/views.stamp
 	grep -v '^set_driving_cell' $(PNR_SDC) >$(HANDOFF_DIR)/view.sdc
 	@$(call HANDOFF_RUN,abstract)
 	@$(foreach view,$(HANDOFF_VIEWS),$(call HANDOFF_RUN,$(view));)
-	python3 scripts/check_views.py $(HANDOFF_DIR) $(PNR_DIR)/6_final.def --datasheet $(PNR_REPORTS)/lane_datasheet.rst
+ifneq ($(HANDOFF_SIGNOFF_SPEF),)
+	mv $(HANDOFF_DIR)/dcc.spef $(HANDOFF_DIR)/logs/views.spef
+	SPEF_DEF=$(PNR_DIR)/6_final.def SPEF_OUT=$(HANDOFF_DIR)/dcc.spef $(OPENROAD) -threads $(PNR_THREADS) \
+	  -no_splash -exit scripts/handoff_spef.tcl >$(HANDOFF_DIR)/logs/spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/spef.log; exit 1; }
+	@test -f $(HANDOFF_SIGNOFF_SPEF) || { echo "hand-off: no sign-off SPEF at $(HANDOFF_SIGNOFF_SPEF) to compare with"; exit 1; }
+	python3 scripts/compare_spef.py $(HANDOFF_SIGNOFF_SPEF) $(HANDOFF_DIR)/dcc.spef
+endif
+	python3 scripts/check_views.py $(HANDOFF_DIR) $(PNR_DIR)/6_final.def --datasheet $(PNR_REPORTS)/lane_datasheet.rst \
+	  $(if $(HANDOFF_REFERENCE_LEF),--reference-lef $(HANDOFF_REFERENCE_LEF))
 	@touch $@
 
+.PHONY: handoff-views
+handoff-views: $(HANDOFF_DIR)/views.done
 handoff-1.0: $(HANDOFF_DIR)/views.done
+
+# WORST PATHS
+# The worst setup endpoints of a saved stage, by unit: make worst-paths WORST_STAGE=3_place.
+WORST_STAGE ?= 3_place
+WORST_CLOCK ?= core_clk
+WORST_COUNT ?= 20
+
+.PHONY: worst-paths
+worst-paths: $(PNR_DIR)/$(WORST_STAGE).odb
+	@mkdir -p $(PNR_REPORTS)
+	WORST_STAGE=$(WORST_STAGE) WORST_CLOCK=$(WORST_CLOCK) WORST_COUNT=$(WORST_COUNT) \
+	  $(LAYPNR) -threads 2 -no_splash -exit scripts/worst_paths.tcl 2>&1 \
+	  | sed -n '/^rank /,$$p' > $(PNR_REPORTS)/worst_$(WORST_STAGE).txt
+	@cat $(PNR_REPORTS)/worst_$(WORST_STAGE).txt
+	@test -s $(PNR_REPORTS)/worst_$(WORST_STAGE).txt
