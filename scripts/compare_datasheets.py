@@ -175,6 +175,32 @@ def compare(before, after, tolerance):
     return findings, moves, differences
 
 
+# A pin whose capture path and flop clock change against each other trades
+# setup for hold: the window (setup plus hold) keeps its width and moves.
+WINDOW_TOLERANCE = 2.0  # ps
+
+
+def window_moves(before, after, tolerance):
+    shifted = defaultdict(int)
+    widened = []
+    for key in sorted(set(before) & set(after)):
+        table, name, corner = key
+        old, new = before[key]["figures"], after[key]["figures"]
+        if "setup" not in old or "hold" not in old or "setup" not in new or "hold" not in new:
+            continue
+        setup = new["setup"] - old["setup"]
+        hold = new["hold"] - old["hold"]
+        if max(abs(setup), abs(hold)) <= tolerance + 1e-9:
+            continue
+        width = setup + hold
+        if abs(width) <= WINDOW_TOLERANCE + 1e-9:
+            shifted[(before[key]["lane"], corner)] += 1
+        else:
+            widened.append(f"{table}: {name} {corner} setup {setup:+.1f} ps, hold {hold:+.1f} ps, "
+                           f"window {width:+.1f} ps")
+    return shifted, widened
+
+
 def lane_maxima(differences):
     maxima = defaultdict(lambda: dict.fromkeys(QUANTITIES, 0.0))
     for size, _, _, _, corner, quantity, lane in differences:
@@ -280,6 +306,17 @@ def main():
         print(f"compare_datasheets: {len(moves)} figures move by more than {args.tolerance:.1f} ps")
         for move in moves[:20]:
             print(f"compare_datasheets: {move}")
+        shifted, widened = window_moves(before, after, args.tolerance)
+        for (lane, corner), count in sorted(shifted.items()):
+            print(f"compare_datasheets: {lane} {corner}: {count} rows move their window by more than "
+                  f"{args.tolerance:.1f} ps with its width kept within {WINDOW_TOLERANCE:.1f} ps")
+        print(f"compare_datasheets: {len(widened)} rows change their window width by more than "
+              f"{WINDOW_TOLERANCE:.1f} ps")
+        for line in widened[:20]:
+            print(f"compare_datasheets: {line}")
+        moves = [f"{lane} {corner}: {count} rows move their window with its width kept within "
+                 f"{WINDOW_TOLERANCE:.1f} ps" for (lane, corner), count in sorted(shifted.items())] + \
+                [f"window width changes: {line}" for line in widened] + moves
 
     passed = not findings
     written = True
