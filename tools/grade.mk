@@ -96,11 +96,13 @@ grade-layout-checks: $(ECO_REPORTS)/lane_datasheet.rst
 # HAND-OFF VIEWS OF 1.2
 # make handoff writes them to build/handoff. The SPEF comes from the open extractor that sign-off
 # runs and must hold sign-off's total, and the abstract must equal the 1.1 abstract in size and
-# in every pin.
+# in every pin. The comparison is first seen to fail on a copy of the 1.1 abstract with one pin
+# moved.
 GRADE_SIGNOFF_SPEF := $(BUILD)/signoff/dcc_1250/parasitics/SS.spef
 
 .PHONY: handoff
 handoff: $(ECO_HANDOFF)/views.done
+	python3 scripts/test_check_views_lef.py $(ECO_HANDOFF)/dcc.lef
 	@$(GRADE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SIGNOFF_SPEF=$(GRADE_SIGNOFF_SPEF) \
 	  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF)/dcc.lef
 
