@@ -145,7 +145,7 @@ early: $(BUILD)/pnr/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early
 
 early-1250: grade-place grade-rtl
-	$(SIGNOFF) run $(GRADE_CONFIG) --early $(BUILD)/g1250/pnr/3_place.odb --out $(BUILD)/signoff/early_1250
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(BUILD)/g1250/pnr/3_place.def --out $(BUILD)/signoff/early_1250
 
 # UNIT PICTURE
 # The placement and the routed layout with each unit in its own colour.

@@ -15,9 +15,10 @@ SHEET_CORNERS = ["SS", "FF"]
 LANE_CLOCKS = {"dq0": "dq0_clk", "ca": "ca_clk", "dq1": "dq1_clk"}
 REPOSITORY = Path(__file__).resolve().parent.parent
 
-# The views' SPEF holds about 8.5% more capacitance than the sheet's own extraction, which on R08 moved lane figures
-# by up to 3.3 ps.
-TOLERANCE = 4.0  # ps
+# The views are timed on the router's own extraction, which holds about 8.5% more capacitance than the sheet's. That
+# moved lane figures by up to 3.3 ps on R08 and by up to 4.6 ps (FF hold, view above the sheet) on the grade's layout
+# of R13. A view of the wrong corner or without the clock uncertainty is off by 8 ps or more.
+TOLERANCE = 5.0  # ps
 
 
 def fail(message):
