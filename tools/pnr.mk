@@ -172,7 +172,8 @@ $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/views.stamp
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "hand-off: views"
 	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/dcc.gds
-	cp $(PNR_SDC) $(PNR_SHIFT_SDC) $(HANDOFF_DIR)/
+	cp $(PNR_SDC) $(HANDOFF_DIR)/dcc_func.sdc
+	cp $(PNR_SHIFT_SDC) $(HANDOFF_DIR)/dcc_shift.sdc
 	grep -v '^set_driving_cell' $(PNR_SDC) >$(HANDOFF_DIR)/view.sdc
 	@$(call HANDOFF_RUN,abstract)
 	@$(foreach view,$(HANDOFF_VIEWS),$(call HANDOFF_RUN,$(view));)
