@@ -17,6 +17,24 @@ dcc,setup_slack_ns,0.046875
 dcc,synth_cells,43106
 dcc,timed_endpoints,48988
 dcc,wire_length_um,439043
+dcc_1250,bench_bursts_per_kcycle,319
+dcc_1250,bench_idle_end_ns,10925
+dcc_1250,bench_idle_start_ns,925
+dcc_1250,bench_workload_end_ns,10725
+dcc_1250,bench_workload_start_ns,725
+dcc_1250,cell_area_um2,7925.83
+dcc_1250,core_area_um2,34670.8
+dcc_1250,die_area_um2,36633.4
+dcc_1250,excepted_endpoints,9554
+dcc_1250,exceptions,35
+dcc_1250,hold_slack_ns,0.011879
+dcc_1250,max_delays_ns,2.05
+dcc_1250,period_ns,0.8
+dcc_1250,power_mw,81.7174
+dcc_1250,setup_slack_ns,0.038509
+dcc_1250,synth_cells,41706
+dcc_1250,timed_endpoints,48988
+dcc_1250,wire_length_um,425570
 dcc_eco1,bench_bursts_per_kcycle,355
 dcc_eco1,bench_idle_end_ns,10925
 dcc_eco1,bench_idle_start_ns,925
