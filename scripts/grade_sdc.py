@@ -17,6 +17,8 @@ import argparse
 import re
 import sys
 
+from generated import write_or_check
+
 # Each pattern must match exactly one line of a base file that holds it; the
 # shift constraints have only the crossing bound.
 PATTERNS = [
@@ -71,20 +73,9 @@ def main():
     with open(args.base) as handle:
         text = handle.read()
     result = convert(text, args.base, args.period, args.name)
-    if args.check:
-        try:
-            with open(args.grade) as handle:
-                current = handle.read()
-        except OSError as error:
-            sys.exit(f"grade_sdc: {error}")
-        if current != result:
-            sys.exit(f"grade_sdc: {args.grade} differs from what {args.base} gives; run make grade-sdc")
-        print(f"grade_sdc: {args.grade} matches {args.base}")
-        return
-    with open(args.grade, "w") as handle:
-        handle.write(result)
-    print(f"grade_sdc: wrote {args.grade}")
-
+    write_or_check(args.grade, result, args.check, "grade_sdc",
+                   f"{args.grade} differs from what {args.base} gives; run make grade-sdc",
+                   f"{args.grade} matches {args.base}", f"wrote {args.grade}")
 
 if __name__ == "__main__":
     main()

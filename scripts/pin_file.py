@@ -13,6 +13,8 @@ import argparse
 import re
 import sys
 
+from generated import write_or_check
+
 PIN_START = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)$")
 LAYER = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PLACED = re.compile(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -76,20 +78,10 @@ def main():
     if not pins:
         sys.exit(f"pin_file: no signal pins in {args.def_file}")
     text = render(args.source or args.def_file, units, die, pins)
-    if args.check:
-        try:
-            with open(args.pin_file) as handle:
-                current = handle.read()
-        except OSError as error:
-            sys.exit(f"pin_file: {error}")
-        if current != text:
-            sys.exit(f"pin_file: {args.pin_file} differs from the pins of {args.def_file}")
-        print(f"pin_file: {args.pin_file} holds the {len(pins)} pins of {args.def_file}")
-        return
-    with open(args.pin_file, "w") as handle:
-        handle.write(text)
-    print(f"pin_file: wrote {len(pins)} pins to {args.pin_file}")
-
+    write_or_check(args.pin_file, text, args.check, "pin_file",
+                   f"{args.pin_file} differs from the pins of {args.def_file}",
+                   f"{args.pin_file} holds the {len(pins)} pins of {args.def_file}",
+                   f"wrote {len(pins)} pins to {args.pin_file}")
 
 if __name__ == "__main__":
     main()
