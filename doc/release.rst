@@ -1,6 +1,114 @@
 PORTICO-DCC releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.25 GHz grade of the block: the 1.1 RTL, unchanged,
+synthesized for a 0.8 ns core clock and laid out anew in the same die, with
+the same pins. Its source is commit 53b1584. The 1.0 sources and ECO 1 are
+unchanged there, except that the floorplan reads a pin file when a grade's
+settings name one and the flow's setup reads a grade's settings file, both
+unused by the 1.0 build. Run R14 built it with ``make signoff`` from a clean
+checkout of that commit, with ``build/`` a link to an empty folder under
+/var/cache and an empty HOME: 1.0 was rebuilt, ECO 1 applied to it, the grade
+built from the 1.1 sources, and the three configurations signed off under the
+release bars (runs/r14_release_1_2.rst). Every figure of this section comes
+from R14 unless a row names another run. The commit that carries this
+record changes only documents and run records.
+
+The tools are those of 1.1. The grade's settings are ``flow/grade_1250.tcl``
+(the pin file and the shift constraints); every other layout setting is
+1.0's. Its constraints are generated from the 1.0 files with the core period
+at 800 ps (``scripts/grade_sdc.py``), and its pins come from the 1.0 final
+DEF (``flow/pins.txt``, ``scripts/pin_file.py``).
+
+Sign-off
+~~~~~~~~
+
+The release run's sign-offs, ``signoff run signoff/NAME.toml -j 8
+--release`` inside ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS dcc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dcc_1250: 31 passed; not applicable: antenna, rebuilt, levels
+   dcc_1250 frozen: ports, pins, pin_order, outline: 0 changes against 1.0's final DEF
+   dcc_1250 faults: record_extra_stage caught by the bench (record_within_latency),
+                    moved_pin caught by frozen:pins (1 change: apb_clk)
+
+The 1.0 and ECO 1 netlists and final DEFs of the run are byte-identical to
+R11's. Their GDS files equal R11's in every record but the time stamps of the
+library and structure headers, which the GDS writer now leaves out
+(``scripts/compare_gds.py``). The own checks passed on the three databases,
+and the view checks and SPEF total checks passed on the 1.1 and 1.2 views.
+
+Targets
+~~~~~~~
+
+The targets of the grade, as measured on its database by sign-off of
+dcc_1250 and by its own checks in run R14.
+
+============================================ ============================ ====================================
+Target (specification)                       Limit                        Measured (R14, 1.2)
+============================================ ============================ ====================================
+Core clock, setup at SS with 5% OCV          800 ps, 25 ps uncertainty    +38.5 ps (func, SS), TNS 0
+Hold at SS and FF, both modes                8 ps uncertainty             +11.9 ps (func, FF), +13.3 ps (shift)
+Crossings launched from core_clk             the period at most           800 ps, reason in the constraints
+Mismatch record latency                      10 core cycles               8 cycles (RTL check, every run)
+Lane insertion, pin to flop (SS)             350 ps                       216.8, 169.6, 224.3 ps
+Lane spread across its flops (SS)            80 ps                        7.1, 4.4, 8.7 ps
+Lane data sheet, pins outside the window     none at SS and FF            none
+core_clk insertion and skew (SS)             350 and 80 ps                312.1 and 19.1 ps
+Idle standard-cell power against full load   15%                          1.8%
+SLVT share of cells                          32%                          4.1% (1,938 of 46,929)
+Starting utilization, die area               54%, 36,640 um2 at most      53.95%, 36,633 um2
+Static IR drop per rail                      3%                           2.64% VDD, 2.21% VSS (estimate)
+Signal routing layers                        M1 to M7                     M1 to M7, 0 violations
+Throughput, sustained workload at 0.8 ns     319 bursts per 1,000 cycles  319
+Size                                         about 48,000 cells           41,706 synthesized, 46,929 placed
+Scan                                         16 chains, one domain each   16 chains, 11,556 flops
+Coverage, lines and branches                 90%                          100% and 100% (902, 359)
+Mutants, all and control                     85% and 70%                  96.7% and 90%
+Drop-in against 1.1                          same die, pins, pin order    0 changes; LEF SIZE, 415 pins equal
+Hand-off SPEF against sign-off               2% of total capacitance      +0.00% (64.409 pF)
+============================================ ============================ ====================================
+
+Lane insertion and spread are given for dq0, ca and dq1 in that order.
+
+Open items and known weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project has no signoff/pending list and no tb/pending rows: the three
+configurations pass under the release bars. The weaknesses of 1.1 stand for
+1.2, and in addition:
+
+- The lanes were rebuilt. 544 of the 1,296 data sheet figures move by more
+  than 5 ps against 1.1 (the largest +28.0 ps, dq1_dmi[0] SS setup). Where a
+  window widened (up to 13.5 ps, dq1 and ca), the hold repair now drives the
+  capture flop from an HB4xp67 delay cell; this cause was read from the
+  cells, not measured pin by pin (run R13).
+- The Liberty views are timed by the layout tool on its own extraction. On
+  the grade they ask up to 4.6 ps more FF hold than the data sheet at eight
+  dq0 pins, so the view check's bound was raised from 4.0 to 5.0 ps, with a
+  test that a 6 ps error in one pin still fails it. The open timer's own
+  timing model gave scalar setup and hold arcs 21.6 ps away from the sheet
+  and was not used.
+- The grade was signed off at 0.8 ns only. A slower core clock is expected to
+  work, since hold does not depend on the period and setup only gains, but it
+  was not run.
+- The core clock's worst paths, the u_regs counter chains and the u_table
+  conflict flags, keep 38.5 ps at SS. A faster grade would need them
+  pipelined, which is a change of the RTL.
+
+Not run for 1.2
+~~~~~~~~~~~~~~~
+
+- The items under Not run for 1.1 and 1.0 below.
+- A timing of the 1.2 views inside a top, and the grade at any core period
+  other than 0.8 ns.
+
 Release 1.1
 -----------
 

@@ -498,3 +498,30 @@ These steps have known gaps:
 - A random value written to RL_TABLE[15] in traffic can equal the low bits of
   the value that unmapped writes carry (about one write in 64), and while it
   does an unmapped write that wrongly landed there would not show.
+
+Release 1.2: the bench at 0.8 ns
+--------------------------------
+
+The 1.25 GHz grade is built from the 1.1 RTL, and its bench and model are
+those of 1.1, both locked. Nothing in them was changed for the grade. The
+bench takes the core period from ``+period_ns``, which sign-off sets from the
+design description of the grade (0.8 ns), and derives its latency allowance
+and throughput count from it. The throughput count of the sustained
+workload is the full bus rate in core cycles, one BL16 burst per 2.5 ns, so
+320.0 bursts per 1,000 cycles of 0.8 ns less the one count that rounding
+over a window of whole core cycles takes away.
+
+At 0.8 ns, in runs R13 and R14:
+
+- all twelve runs pass, and the workload counts 319 bursts per 1,000 core
+  cycles (limit 319)
+- coverage is 902 of 902 lines and 359 of 359 branches, and the mutants are
+  caught as in 1.1 (29 of 30 and 18 of 20, the same three survivors)
+- the gate-level runs of sign-off pass on the grade's netlists
+- 48 runs from random starts pass (``make grade-bench-random``), and the
+  four-state reset check passes (``make grade-xcheck``)
+- the fault with one more record stage fails the bench
+  (``dcc_tb.dut.record_within_latency``), so the latency check still binds
+  at the shorter period
+
+No bench item fails at 0.8 ns, so the grade has no tb/pending rows.

@@ -120,6 +120,34 @@ macros.
      - 0
      - 0 (deck)
      - 7,935
+   * - R12
+     - 0d5e4c0
+     - grade 1.2: synthesis and layout at 0.8 ns, flow's own timing
+     - +28.7 (route), +45.0 (placement)
+     - 0
+     - +3.1 (route), +12.3 (final)
+     - 30 edges over the adjusted capacity, free tracks
+     - 0 (router)
+     - 7,926
+   * - R13
+     - 0d5e4c0, GDS of 1af5632
+     - grade 1.2: first sign-off of dcc_1250 with --record, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +11.9 (func, FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 7,926
+   * - R14
+     - 53b1584
+     - make signoff, clean checkout, release bars, dcc, dcc_eco1 and dcc_1250
+       (release 1.2)
+     - +38.5 (1.2), +46.9 (1.0, 1.1)
+     - 0
+     - +11.9 (1.2, func, FF)
+     - 0
+     - 0 (deck)
+     - 7,926 (1.2)
 
 Records:
 
@@ -137,4 +165,10 @@ Records:
 - ``r10_eco1.rst``: ECO 1, the APB decode error, on the routed 1.0 database:
   the runs that decided its form, the record run and the hand-off SPEF
 - ``r11_release_1_1.rst``: release 1.1, both configurations from a clean
+  checkout
+- ``r12_grade_trial.rst``: the 1.25 GHz grade's synthesis, placement with the
+  worst paths by unit, and first layout
+- ``r13_grade_signoff.rst``: the grade's first sign-off, worst paths before
+  and after, and the lane data sheet against 1.1
+- ``r14_release_1_2.rst``: release 1.2, the three configurations from a clean
   checkout

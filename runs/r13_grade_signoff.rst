@@ -37,6 +37,37 @@ Mutants                           29 of 30, 18 of 20 (the 1.1 survivors)
 Frozen against the 1.0 DEF        ports, pins, pin order, outline: 0 changes
 ================================= =========================================
 
+Worst paths
+-----------
+
+Sign-off's worst core_clk endpoints at SS (func), before in 1.0 at 0.8889 ns
+(run R11) and after in the grade at 0.8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path (start to end)
+     - 1.0, ps
+     - Grade, ps
+   * - u_regs counter chain (counter_q[160] to [188] in 1.0, counter_q[96]
+       to [127] in the grade)
+     - +46.9
+     - +38.5
+   * - u_regs mode registers (1.0) or the u_ca FIFO head (grade) to the
+       u_table conflict flags
+     - +52.7
+     - +38.7
+   * - next u_regs counter chains
+     - +49.7
+     - +39.5 to +41.5
+   * - dq0 FIFO write pointer synchronizer to the level count
+     - +59.9
+     - not among the worst five
+
+The same two groups bind, with 89 ps less period, because synthesis and
+repair moved their cells to lower thresholds and larger sizes.
+
 Both faults of the configuration were caught: the extra record stage by the
 bench at 0.8 ns (``Assertion failed in dcc_tb.dut.record_within_latency``),
 and the apb_clk pin moved by 36 nm in a copy of the final DEF by the frozen
