@@ -17,6 +17,12 @@ release bars (runs/r14_release_1_2.rst). Every figure of this section comes
 from R14 unless a row names another run. The commit that carries this
 record changes only documents and run records.
 
+Run R15 repeated R14 on a replacement machine, from a clean checkout of the
+same commit: the three configurations passed again, and every netlist, final
+DEF and GDS of 1.0, 1.1 and 1.2 equalled R14's byte for byte
+(runs/r15_release_1_2_repeat.rst). CI on a fresh clone of the records commit
+a6c1bab, with an empty HOME, passed its 13 steps (1,869 s, beside R15).
+
 The tools are those of 1.1. The grade's settings are ``flow/grade_1250.tcl``
 (the pin file and the shift constraints); every other layout setting is
 1.0's. Its constraints are generated from the 1.0 files with the core period

@@ -148,6 +148,15 @@ macros.
      - 0
      - 0 (deck)
      - 7,926 (1.2)
+   * - R15
+     - 53b1584
+     - R14 again on a replacement machine, every file byte-identical to R14's
+     - +38.5 (1.2), +46.9 (1.0, 1.1)
+     - 0
+     - +11.9 (1.2, func, FF)
+     - 0
+     - 0 (deck)
+     - 7,926 (1.2)
 
 Records:
 
@@ -172,3 +181,5 @@ Records:
   and after, and the lane data sheet against 1.1
 - ``r14_release_1_2.rst``: release 1.2, the three configurations from a clean
   checkout
+- ``r15_release_1_2_repeat.rst``: release 1.2 built again from a clean
+  checkout on a replacement machine

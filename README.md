@@ -24,7 +24,10 @@ check holds its abstract equal to 1.1's in size and every pin. Run R14 built it 
 it rebuilt 1.0 and ECO 1 byte-identical to R11 (netlists and DEFs; the GDS files equal in every
 record but the time stamps), built the grade, and signed off the three configurations under the
 release bars, each ending in **SIGNOFF PASS** (dcc: 30 checks passed; dcc_eco1: 31; dcc_1250: 31, with frozen and two faults). The own checks passed on the three
-databases and the 1.1 and 1.2 views were written and checked. Nothing stands open, so the
+databases and the 1.1 and 1.2 views were written and checked. Run R15 repeated it on a
+replacement machine with every netlist, DEF and GDS byte-identical to R14's
+([runs/r15_release_1_2_repeat.rst](runs/r15_release_1_2_repeat.rst)), and CI passed on a fresh
+clone with an empty HOME (13 steps). Nothing stands open, so the
 project has no `signoff/pending` list. Every figure below comes from R14
 ([runs/r14_release_1_2.rst](runs/r14_release_1_2.rst)); the release record is
 [doc/release.rst](doc/release.rst), and the grade's closure is in runs R12 and R13.
