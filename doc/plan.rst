@@ -613,6 +613,134 @@ floorplan, so no reason to move a macro or fence was found. A synthesis for
 0.8 ns that left the band would be brought back by synthesis or placement
 settings, never by a new outline.
 
+The low-power build (release 1.3)
+---------------------------------
+
+Release 1.3 is a low-power build of 1.1 at the base core clock (0.8889 ns),
+from the same RTL (rtl/ with the ECO 1 patch), pins and die. Only synthesis,
+placement, the trees, routing and the closing ECO differ. Its goal is 72.6 mW
+or less on the workload at TT, which leaves the standard cells 23.25 mW, 4.19
+mW below 1.1's 27.44 mW. The SRAMs see the same accesses, so their share
+stays.
+
+Power of 1.1
+~~~~~~~~~~~~
+
+The split below is taken from the routed 1.1 database with sign-off's TT
+parasitics and the workload activity of sign-off's power window, by
+``make power-split POWER_RUN=build/signoff/eco1_power`` on a sign-off power
+run of 1.1 (scripts/power_split.tcl and power_split.py). Its total equals
+sign-off's power_mw (76.792 mW, +0.00%), and each group equals sign-off's
+clock, sequential, combinational and macro figure.
+
+=================== ======= ======== ==========================================
+Group               Cells   mW       Content
+=================== ======= ======== ==========================================
+Clock network       471     6.918    root gates, tree buffers, clock nets
+Registers           11,648  16.184   of which 14.459 mW at the clock pins
+Logic               35,571  4.342    gates, repair buffers, ties
+SRAMs               8       49.348   24.000 mW of it assumed (3 mW each)
+Total                       76.792
+=================== ======= ======== ==========================================
+
+The clock-pin part of a register is its internal power with every other pin
+of every register given no toggles, at its own duty. The four root gates are
+open for the whole workload window (ENA duty 1.000), so each of the 11,648
+registers is clocked on every edge. By unit, the registers of u_shadow (2,950,
+3.75 mW at the clock pins), u_table (2,298, 3.08 mW) and u_record (1,665,
+2.27 mW) take 9.1 of the 14.5 mW.
+
+Registers by enable
+~~~~~~~~~~~~~~~~~~~
+
+Most core registers load through an enable and hold through a multiplexer in
+1.1: the 1,024 window valid bits load once a burst, a pending-table entry once
+an allocation or retirement, the record queue words once a record, the mode
+and configuration registers once an APB write. A trial synthesis of the 1.1
+sources with register clock gating found 7,223 register bits in enable groups
+of four bits or more, behind 1,272 gates, with 411 bits in smaller groups and
+360 bits whose enable is late or untimed, which keep their multiplexers. How
+often each group loads is read from the enable pins of the gates in the
+build's own sign-off power run, since 1.1 has no pin that carries an enable.
+
+Gating plan
+~~~~~~~~~~~
+
+- Synthesis turns every enable of four bits or more into an integrated clock
+  gate (ICGx1) in front of the registers that share it. Below four bits the
+  gate's own clock pin and latch draw about what the held registers save.
+  Flat synthesis gives one gate to each enable and drive, so wide words are
+  split over several gates of five to eight bits.
+- Synthesis keeps the multiplexer of an enable that is late, untimed or on a
+  timing exception. In 50 trial syntheses whose constraints kept the crossing
+  bounds (with slower clocks, other group sizes, power weights or design
+  rules) it gated no register of the core units. Trials that kept none of the
+  crossing bounds, or a single block of them, gated them (run R16 lists the
+  trials). Synthesis therefore reads a generated copy
+  of the constraints (constraints/dcc_lp_synth.sdc) in which the lane clocks
+  run at the core period, the APB clock at ten core periods and the crossings
+  section is left out. Each crossing is then a path of one core period, never
+  looser than its bound in the base constraints. Layout and sign-off read the
+  base constraints.
+- The gate's test enable (SE) is joined to scan_en, as the root gates' are, so
+  that every gated register is clocked in shift. Synthesis ties it low, and a
+  build step moves it to scan_en. A check of the routed netlist traces scan_en
+  to SE of every gate.
+- The placer puts each gate beside its registers, since the gate's clock net
+  connects only them. The tree builder sees the gates as clock gates and
+  builds a subtree behind each.
+
+Clock trees and enables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The aims stay 40 ps of skew and an insertion near 1.1's 312.8 ps, with the
+SRAM pins and every register behind a gate counted. A gate's enable must
+settle before the rising edge at the gate, which comes earlier than at its
+registers by the gate's delay and the subtree behind it (30 to 60 ps at SS).
+An enable path therefore has that much less than a data path into a
+multiplexer, and the sign-off timing checks it as a clock gating check at the
+gate's own clock arrival. The lane trees also take gates (the FIFO write
+enables), so the lane insertion grows and the lane data sheet is compared
+with 1.1's pin by pin.
+
+Sizing and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At TT the standard cells of 1.1 leak 0.027 mW of the 1.058 mW, the rest being
+the SRAMs'. Returning LVT and SLVT cells to RVT where timing allows saves
+leakage only, so it could recover at most 0.03 mW on the workload. Downsizing
+cells on paths with slack lowers the internal and switching power of logic,
+which is 4.34 mW in all. Both steps are held back unless gating falls short.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+=========================== =============== ===================================
+Step                        Expected (mW)   Basis
+=========================== =============== ===================================
+Register clock gating       5 to 8          7,223 of 11,648 clock pins gated,
+                                            less the gates' own clock pins
+Fewer hold multiplexers     0.3 to 0.5      share of logic power
+Threshold voltage recovery  under 0.03      TT leakage of the cells
+Sizing recovery             under 0.4       a tenth of logic power
+=========================== =============== ===================================
+
+Gating alone should find the 4.19 mW. Each step is measured on the same
+workload activity and recorded in the runs.
+
+Floorplan
+~~~~~~~~~
+
+The outline, macro places, channels, fences and power grid stay as in 1.0,
+and the pins come from flow/pins.txt. Gating takes the hold multiplexers of
+the gated registers out of the netlist, so its cell area falls by about a
+tenth and its starting utilization on the frozen outline lies below the
+floorplan check's band (about 52% against 54% +/- 0.25 points). The outline
+of a drop-in build cannot shrink, and cells that serve no function are never
+added to fill it, so this target is missed by design. The floorplan check
+still runs in full, and the build's target passes only while that item is
+its one failure and lies below the band.
+
 Status
 ------
 
