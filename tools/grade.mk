@@ -94,18 +94,20 @@ grade-layout-checks: $(ECO_REPORTS)/lane_datasheet.rst
 	exit $$status
 
 # HAND-OFF VIEWS OF 1.2
-# make handoff writes them to build/handoff. The SPEF comes from the open extractor that sign-off
+# make handoff-1.2 writes them to build/handoff_1.2. The SPEF comes from the open extractor that sign-off
 # runs and must hold sign-off's total, and the abstract must equal the 1.1 abstract in size and
 # in every pin. The comparison is first seen to fail on a copy of the 1.1 abstract with one pin
 # moved, and the lane comparison afterwards on a copy of the views with one pin's FF hold 6 ps off.
 GRADE_SIGNOFF_SPEF := $(BUILD)/signoff/dcc_1250/parasitics/SS.spef
 
-.PHONY: handoff
-handoff: $(ECO_HANDOFF)/views.done
+GRADE_HANDOFF := $(BUILD)/handoff_1.2
+
+.PHONY: handoff-1.2
+handoff-1.2: $(ECO_HANDOFF)/views.done
 	python3 scripts/test_check_views_lef.py $(ECO_HANDOFF)/dcc.lef
-	@$(GRADE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SIGNOFF_SPEF=$(GRADE_SIGNOFF_SPEF) \
+	@$(GRADE_MAKE) handoff-views HANDOFF_DIR=$(GRADE_HANDOFF) HANDOFF_SIGNOFF_SPEF=$(GRADE_SIGNOFF_SPEF) \
 	  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF)/dcc.lef
-	python3 scripts/test_check_views_lanes.py $(BUILD)/handoff $(GRADE_PNR)/6_final.def $(GRADE_REPORTS)/lane_datasheet.rst
+	python3 scripts/test_check_views_lanes.py $(GRADE_HANDOFF) $(GRADE_PNR)/6_final.def $(GRADE_REPORTS)/lane_datasheet.rst
 
 # EQUIVALENCE
 # The netlist of global placement against the 1.1 sources, guided by the grade's synthesis.

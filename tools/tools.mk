@@ -6,6 +6,7 @@ include tools/pnr.mk
 include tools/dft.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/lp.mk
 
 .PHONY: floorplan place cts route final eco
 floorplan: pnr-floorplan
