@@ -67,9 +67,7 @@ $(GRADE_SYNTH): $(GRADE_DIR)/synth/inputs.sha256
 	gatesyn --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) $(ECO_SRC)/files.f $(GRADE_SDC) $(@D) flat \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }; \
 	echo "run time $$(( $$(date +%s) - start )) s" >> $(@D)/synth.log
-	awk '$$1 ~ /^[0-9]+$$/ && $$3 ~ /_ASAP7_75t_/ { vt = $$3; sub(/.*_/, "", vt); count[vt] += $$1; total += $$1 } \
-	     END { for (vt in count) printf "%-3s %7d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
-	  $(@D)/cells.txt | sort > $(@D)/vt_share.txt
+	$(call vt_share,$(@D))
 
 grade-synth: $(GRADE_SYNTH)
 

@@ -42,9 +42,7 @@ $(LP_SYNTH): $(LP_DIR)/synth/inputs.sha256
 	python3 scripts/gate_test_enable.py $(@D)/dcc_synth.gatesyn.v $@.new
 	mv $@.new $@
 	@grep 'SEQ-011\|FLOW-040' $(@D)/synth.log | cut -c1-200
-	awk '$$1 ~ /^[0-9]+$$/ && $$3 ~ /_ASAP7_75t_/ { vt = $$3; sub(/.*_/, "", vt); count[vt] += $$1; total += $$1 } \
-	     END { for (vt in count) printf "%-3s %7d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
-	  $(@D)/cells.txt | sort > $(@D)/vt_share.txt
+	$(call vt_share,$(@D))
 
 lp-synth: $(LP_SYNTH)
 

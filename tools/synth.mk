@@ -25,6 +25,14 @@ EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
              $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
            $(SYNTH_LIB_DIR)/fakeram_256x128.lib
 
+# THRESHOLD SHARE
+# Cells of each threshold voltage in a synthesis folder's cell report.
+define vt_share
+	awk '$$1 ~ /^[0-9]+$$/ && $$3 ~ /_ASAP7_75t_/ { vt = $$3; sub(/.*_/, "", vt); count[vt] += $$1; total += $$1 } \
+	     END { for (vt in count) printf "%-3s %7d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
+	  $(1)/cells.txt | sort > $(1)/vt_share.txt
+endef
+
 .PHONY: synth synth-units eqcheck FORCE
 FORCE:
 
@@ -46,9 +54,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "run time $$(( $$(date +%s) - start )) s" >> $(SYNTH_DIR)/synth.log
 	cp $(SYNTH_SDC) $(SYNTH_DIR)/dcc_synth.sdc
-	awk '$$1 ~ /^[0-9]+$$/ && $$3 ~ /_ASAP7_75t_/ { vt = $$3; sub(/.*_/, "", vt); count[vt] += $$1; total += $$1 } \
-	     END { for (vt in count) printf "%-3s %7d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
-	  $(SYNTH_DIR)/cells.txt | sort > $(SYNTH_DIR)/vt_share.txt
+	$(call vt_share,$(SYNTH_DIR))
 	@grep -E "^(Warning|ERROR)|FLOW-040" $(SYNTH_DIR)/synth.log || true
 
 # CELLS BY UNIT
