@@ -20,19 +20,21 @@ help:
 	@echo "make synth | floorplan | place | equivalence | bench | xcheck | model"
 	@echo "make layout | layout-checks | handoff | early | checks | ci | signoff | own-checks"
 	@echo "make eco1-layout | eco1-bench | own-checks-eco1 | handoff-1.1 | handoff-1.0"
-	@echo "make grade-synth | grade-place | grade-layout | grade-bench | early-1250 | own-checks-1250 | handoff"
+	@echo "make grade-synth | grade-place | grade-layout | grade-bench | early-1250 | own-checks-1250 | handoff-1.2"
+	@echo "make lp-synth | lp-place | lp-layout | lp-equivalence | lp-early | own-checks-lp | power-split | handoff"
 
 include tools/tools.mk
 -include model/model.mk
 
 # SIGN-OFF
 # make signoff builds release 1.0 from the RTL to GDS, applies ECO 1 to its routed database
-# (release 1.1), builds the 1.25 GHz grade from the 1.1 sources (release 1.2), signs off the three
-# configurations one after the other, runs the project's own checks of the targets that sign-off
-# does not measure on the three databases, and writes the hand-off views of 1.1 and 1.2. The own
-# checks of a database run beside the sign-off of the same database, each with its log in build/.
+# (release 1.1), builds the 1.25 GHz grade (release 1.2) and the low-power build (release 1.3)
+# from the 1.1 sources, signs off the four configurations one after the other, runs the project's
+# own checks of the targets that sign-off does not measure on the four databases, and writes the
+# hand-off views of 1.1, 1.2 and 1.3. The own checks of a database run beside the sign-off of the
+# same database, each with its log in build/.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
-.PHONY: signoff own-checks own-checks-eco1 own-checks-1250 power-ratio early early-1250 ci-signoff ci-signoff-eco1 \
+.PHONY: signoff own-checks own-checks-eco1 own-checks-1250 own-checks-lp power-ratio early early-1250 ci-signoff ci-signoff-eco1 \
         ci-signoff-1250
 # A release run applies the release bars, under which nothing may stand open.
 SIGNOFF_FLAGS ?= --release
@@ -51,11 +53,14 @@ signoff:
 	$(MAKE) --no-print-directory layout || status=1; \
 	$(MAKE) --no-print-directory eco1-layout || status=1; \
 	$(MAKE) --no-print-directory grade-layout || status=1; \
+	$(MAKE) --no-print-directory lp-layout || status=1; \
 	$(call signoff_with_checks,$(CONFIG),own-checks); \
 	$(call signoff_with_checks,$(ECO_CONFIG),own-checks-eco1); \
 	$(MAKE) --no-print-directory grade-rtl || status=1; \
 	$(call signoff_with_checks,$(GRADE_CONFIG),own-checks-1250); \
+	$(call signoff_with_checks,$(LP_CONFIG),own-checks-lp); \
 	$(MAKE) --no-print-directory handoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory handoff-1.2 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -106,6 +111,23 @@ own-checks-1250:
 	$(MAKE) grade-picture || status=1; \
 	exit $$status
 
+# The same checks on the low-power build's database, with the proof that scan_en reaches the test
+# enable of every clock gate. Its bench and random starts are those of 1.1, whose sources and core
+# period it keeps, so own-checks-eco1 runs them.
+own-checks-lp:
+	@status=0; \
+	$(MAKE) lp-sdc-check || status=1; \
+	$(MAKE) grade-pins-check || status=1; \
+	$(MAKE) lp-layout-checks || status=1; \
+	$(MAKE) lp-scan-sim || status=1; \
+	$(MAKE) power-ratio CONFIG=$(LP_CONFIG) POWER_DIR=$(BUILD)/signoff/lp || status=1; \
+	$(MAKE) lp-floorplan-check || status=1; \
+	python3 scripts/check_shift_exceptions.py --netlist $(LP_PNR)/6_final.v || status=1; \
+	$(MAKE) lp-gate-check LP_GATE_NETLIST=$(LP_PNR)/6_final.v || status=1; \
+	$(MAKE) lp-equivalence || status=1; \
+	$(MAKE) lp-picture || status=1; \
+	exit $$status
+
 .PHONY: layout-checks-eco1 eco-picture
 layout-checks-eco1: $(BUILD)/eco1/pnr/6_final.def
 	@mkdir -p $(ECO_REPORTS)
@@ -147,6 +169,65 @@ early: $(BUILD)/pnr/3_place.def
 early-1250: grade-place grade-rtl
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(BUILD)/g1250/pnr/3_place.def --out $(BUILD)/signoff/early_1250
 
+# RELEASE 1.3: THE LOW-POWER BUILD
+# Rules of the build that name no tool; synthesis, layout and the proof are in tools/lp.mk.
+.PHONY: lp-sdc lp-sdc-check lp-layout-checks lp-floorplan-check lp-early lp-picture lp-gate-check
+
+# SYNTHESIS CONSTRAINTS
+# Generated from the base constraints and committed; the check fails when the committed file
+# differs from what its source gives.
+lp-sdc:
+	python3 scripts/lp_synth_sdc.py $(LP_SDC) $(LP_SYNTH_SDC)
+
+lp-sdc-check:
+	python3 scripts/lp_synth_sdc.py $(LP_SDC) $(LP_SYNTH_SDC) --check
+
+lp-early: lp-place eco1-rtl
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_PNR)/3_place.def --out $(BUILD)/signoff/early_lp
+
+lp-picture:
+	@$(LP_MAKE) unit-picture PNR_DIR=$(LP_PNR)
+
+# scan_en must reach the test enable of every clock gate, root gates and inferred ones, in the
+# placed netlist (CI) and the routed one (own checks).
+LP_GATE_NETLIST ?= $(LP_PNR)/3_place.v
+
+lp-gate-check:
+	python3 scripts/check_gate_test_enable.py --netlist $(LP_GATE_NETLIST) --min-gates $(LP_MIN_GATES)
+
+# LAYOUT CHECKS
+# Clock insertion and spread, the SLVT share and the lane data sheet as for 1.0. The lanes are
+# rebuilt, so their data sheet is compared with 1.1's and every figure that moves by more than
+# 5 ps is listed in the comparison for the run record.
+LP_REPORTS := $(LP_PNR)/reports
+
+lp-layout-checks: $(ECO_REPORTS)/lane_datasheet.rst
+	@status=0; \
+	$(LP_MAKE) layout-checks || status=1; \
+	python3 scripts/compare_datasheets.py $(ECO_REPORTS)/lane_datasheet.rst $(LP_REPORTS)/lane_datasheet.rst \
+	  --tolerance 5 --list-moves --report $(LP_REPORTS)/lane_datasheet_compare.rst || status=1; \
+	exit $$status
+
+# FLOORPLAN
+# The build keeps 1.1's outline, and clock gating takes the hold multiplexers of the gated
+# registers out of the netlist, so its starting utilization lies below the floorplan check's band
+# of 54% +/- 0.25 points (51.74% in run R16). The check runs in full. The target passes only while
+# that utilization item is its one failure and lies below the band, so any other failure, or a
+# netlist that returns to the band, fails it and the listed miss is looked at again.
+LP_MIN_GATES = $(shell grep -c '^  ICGx' $(LP_SYNTH) 2>/dev/null)
+
+lp-floorplan-check: $(LP_PNR)/3_place.def
+	@mkdir -p $(LP_REPORTS)
+	@python3 scripts/check_floorplan.py --def $< > $(LP_REPORTS)/floorplan.txt 2>&1; status=$$?; \
+	grep -v '^ok' $(LP_REPORTS)/floorplan.txt; \
+	fails=$$(grep -c '^FAIL' $(LP_REPORTS)/floorplan.txt); \
+	below=$$(awk '/^FAIL  start: utilization / { sub(/%/, "", $$4); print ($$4 < 53.75) }' $(LP_REPORTS)/floorplan.txt); \
+	if [ $$status -ne 0 ] && [ "$$fails" = 1 ] && [ "$$below" = 1 ]; then \
+	  echo "lp floorplan: listed miss, utilization below the band on the frozen outline; every other item passed"; \
+	else \
+	  echo "lp floorplan: FAIL, not the listed miss alone (exit $$status, $$fails failed items)"; exit 1; \
+	fi
+
 # UNIT PICTURE
 # The placement and the routed layout with each unit in its own colour.
 PYTHON_EXE ?= python3
@@ -165,3 +246,18 @@ checks: $(BUILD)/pnr/3_place.def
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# POWER SPLIT
+# Workload power of a sign-off power run by group and by unit. For another
+# build, give the run and its configuration (POWER_RUN, POWER_SPLIT_CONFIG).
+POWER_RUN          ?= $(BUILD)/signoff/eco1_power
+POWER_SPLIT_CONFIG ?= $(ECO_CONFIG)
+POWER_SPLIT_DIR    ?= $(POWER_RUN)/split
+.PHONY: power-split
+power-split:
+	@test -f $(POWER_RUN)/power/power.tcl || { echo "POWER SPLIT FAIL: no power run in $(POWER_RUN)"; exit 1; }
+	mkdir -p $(POWER_SPLIT_DIR)
+	POWER_RUN_DIR=$(POWER_RUN) POWER_SPLIT_DIR=$(POWER_SPLIT_DIR) \
+	  $(OPENROAD) -no_splash -exit scripts/power_split.tcl >$(POWER_SPLIT_DIR)/split.log 2>&1 \
+	  || { grep -v STA-1212 $(POWER_SPLIT_DIR)/split.log | tail -5; exit 1; }
+	python3 scripts/power_split.py --run $(POWER_RUN) --split $(POWER_SPLIT_DIR) --config $(POWER_SPLIT_CONFIG)

@@ -34,6 +34,12 @@ step flow-to-placement-1250 make grade-place
 step equivalence-1250 make grade-equivalence
 step signoff-early-1250 make early-1250
 step floorplan-1250 python3 scripts/check_floorplan.py --def build/g1250/pnr/3_place.def
+step lp-constraints make lp-sdc-check
+step flow-to-placement-lp make lp-place
+step equivalence-lp make lp-equivalence
+step signoff-early-lp make lp-early
+step floorplan-lp make lp-floorplan-check
+step gate-test-enable-lp make lp-gate-check
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
