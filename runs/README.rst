@@ -157,6 +157,16 @@ macros.
      - 0
      - 0 (deck)
      - 7,926 (1.2)
+   * - R16
+     - 32f7e87
+     - low-power build 1.3: synthesis trials, first layout and sign-off
+       without a record row (every other check passed)
+     - +31.5
+     - 0
+     - +10.6 (shift, FF)
+     - 22 tracks at global route
+     - 0 (router), 0 (deck)
+     - 7,431
 
 Records:
 
@@ -183,3 +193,5 @@ Records:
   checkout
 - ``r15_release_1_2_repeat.rst``: release 1.2 built again from a clean
   checkout on a replacement machine
+- ``r16_lp_first.rst``: the low-power build's synthesis trials, first layout
+  and first sign-off
