@@ -53,3 +53,21 @@ dcc_eco1,setup_slack_ns,0.046889
 dcc_eco1,synth_cells,41379
 dcc_eco1,timed_endpoints,48988
 dcc_eco1,wire_length_um,439182
+dcc_lp,bench_bursts_per_kcycle,355
+dcc_lp,bench_idle_end_ns,10925
+dcc_lp,bench_idle_start_ns,925
+dcc_lp,bench_workload_end_ns,10725
+dcc_lp,bench_workload_start_ns,725
+dcc_lp,cell_area_um2,7430.65
+dcc_lp,core_area_um2,34670.8
+dcc_lp,die_area_um2,36633.4
+dcc_lp,excepted_endpoints,9554
+dcc_lp,exceptions,35
+dcc_lp,hold_slack_ns,0.010558
+dcc_lp,max_delays_ns,2.1389
+dcc_lp,period_ns,0.8889
+dcc_lp,power_mw,68.813
+dcc_lp,setup_slack_ns,0.031467
+dcc_lp,synth_cells,32520
+dcc_lp,timed_endpoints,51532
+dcc_lp,wire_length_um,389260
