@@ -228,6 +228,29 @@ lp-floorplan-check: $(LP_PNR)/3_place.def
 	  echo "lp floorplan: FAIL, not the listed miss alone (exit $$status, $$fails failed items)"; exit 1; \
 	fi
 
+# LANE MOVES AND GATE ENABLES
+# Every lane figure of 1.3 that moves by more than 5 ps against 1.1, split into
+# its data path, capture clock and library parts from the delays measured in
+# both layouts; and the clock gating checks at the gate enables by corner.
+ECO_LANE_PATHS := $(ECO_REPORTS)/lane_paths.tsv
+LP_LANE_PATHS  := $(LP_REPORTS)/lane_paths.tsv
+
+$(ECO_LANE_PATHS): $(ECO_PNR)/6_final.def $(ECO_REPORTS)/lane_datasheet.rst scripts/lane_path_delays.tcl
+	PNR_DIR=$(ECO_PNR) PNR_REPORT_DEF=$< LANE_PATHS_TSV=$@ $(OPENROAD) -no_splash -exit scripts/lane_path_delays.tcl \
+	  > $(ECO_REPORTS)/lane_paths.log 2>&1 || { tail -5 $(ECO_REPORTS)/lane_paths.log; exit 1; }
+
+$(LP_LANE_PATHS): $(LP_PNR)/6_final.def $(LP_REPORTS)/lane_datasheet.rst scripts/lane_path_delays.tcl
+	PNR_DIR=$(LP_PNR) PNR_REPORT_DEF=$< LANE_PATHS_TSV=$@ $(OPENROAD) -no_splash -exit scripts/lane_path_delays.tcl \
+	  > $(LP_REPORTS)/lane_paths.log 2>&1 || { tail -5 $(LP_REPORTS)/lane_paths.log; exit 1; }
+
+.PHONY: lp-lane-moves lp-gate-slack
+lp-lane-moves: $(ECO_LANE_PATHS) $(LP_LANE_PATHS)
+	python3 scripts/lane_path_moves.py $^ --compare $(LP_REPORTS)/lane_datasheet_compare.rst \
+	  --report $(LP_REPORTS)/lane_moves.rst
+
+lp-gate-slack: $(LP_PNR)/6_final.def
+	PNR_DIR=$(LP_PNR) PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/gate_enable_slack.tcl
+
 # UNIT PICTURE
 # The placement and the routed layout with each unit in its own colour.
 PYTHON_EXE ?= python3
