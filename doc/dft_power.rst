@@ -175,3 +175,24 @@ The SRAM figures rest on the specification's assumption of 3 mW for each macro u
 because the macro's views are typical-only, so they are estimates. Earlier layouts gave 1.8%
 on a pair of runs whose inputs differed, which the script refused, and no figure where the
 workload failed on the netlist of an older testbench.
+
+Release 1.3
+-----------
+
+The low-power build adds 1,272 register clock gates (ICGx1) that synthesis
+infers. Each gate's test enable is on scan_en, as the root gates' are, so in
+shift every gate passes the scan clock and the chains are those of 1.1 in
+length and domain. The shift simulation passes on the build's routed netlist,
+and fails on a copy in which one gate's test enable is tied low (verification
+note). ``make lp-gate-check`` traces scan_en to the test enable of every gate.
+
+On the layout of run R18 the pair of power runs gave::
+
+    full     19.426 mW standard cells (68.813 mW total, 49.387 mW macros)
+    idle      0.491 mW standard cells (25.522 mW total, 25.031 mW macros)
+    POWER RATIO PASS: idle is 2.5% of full load (limit 15%)
+
+Gating lowers the full-load figure by 8.0 mW and leaves the idle figure
+nearly as it was, since in idle the root gates already hold the trees still,
+so the ratio rises from 1.9% to 2.5%.
+

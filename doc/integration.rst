@@ -15,6 +15,50 @@ estimate. Release 1.1 changed the block by a functional ECO on the routed 1.0
 database (see Release 1.1 below), which keeps every pin, lane path and clock
 tree, so the 1.0 figures of those stand for 1.1 too.
 
+Release 1.3
+-----------
+
+Release 1.3 is a low-power build of 1.1: the 1.1 RTL, unchanged, synthesized
+with register clock gating and laid out anew at the base core clock. It is a
+drop-in for 1.1. The die, the ports, every pin's shape, layer and place and
+the pin order are those of the released layout (sign-off's frozen check
+against the 1.0 final DEF, and the view check against the 1.1 abstract). The
+function, the registers, the constraints and the scan protocol are those of
+1.1. Cells, clock gates, clock trees and wires are new.
+
+The block draws 8.0 mW less on the workload at TT, all of it in the standard
+cells (run R18, sign-off's power check at TT with the workload activity).
+
+=================== ============= ============= ===============================
+Group               1.1 (mW)      1.3 (mW)      Cause
+=================== ============= ============= ===============================
+Clock network       6.918         7.082         1,272 gates and the buffers
+                                                behind them
+Registers           16.184        8.518         clock pins held by the gates
+Logic               4.342         3.826         hold multiplexers removed
+SRAMs               49.348        49.387        the same accesses
+Total               76.792        68.813
+=================== ============= ============= ===============================
+
+The integrator must:
+
+* take the 1.3 views (GDS, LEF, netlist, SPEF, Liberty and SDC), all from
+  ``make handoff`` into ``build/handoff``. The LEF equals 1.1's in size and in
+  every pin, so a floorplan built for 1.1 holds. The SDC files are 1.1's;
+* budget the block's power from the table above, and its idle power from the
+  Power section below, whose 1.3 row gives the build's figures;
+* read the new lane data sheet (doc/lane_datasheet_1_3.rst). The lane trees
+  now hold clock gates, so their insertion grew by about 40 ps at SS, and
+  each pin's setup at the pin grew by up to 55 ps at SS. Every pin stays
+  inside the PHY's 80 ps / 500 ps window at SS and FF;
+* keep scan_en at 0 in functional mode, as before. In shift, scan_en also
+  opens every register clock gate through its test enable, so the scan
+  protocol of 1.1 holds without change.
+
+The block's registers and their reset values are unchanged. A register
+behind a gate holds its value while its enable is low, as it did through its
+multiplexer.
+
 Release 1.2
 -----------
 
@@ -28,8 +72,9 @@ registers are those of 1.1. Cells, clock trees and wires are new.
 The integrator must:
 
 * take the 1.2 views (GDS, LEF, netlist, SPEF, Liberty and SDC), all from
-  ``make handoff`` into ``build/handoff``. The LEF equals 1.1's in size and
-  in every pin, so a floorplan built for 1.1 holds;
+  ``make handoff-1.2`` into ``build/handoff_1.2`` (``make handoff`` into
+  ``build/handoff`` until release 1.3). The LEF equals 1.1's in size and in
+  every pin, so a floorplan built for 1.1 holds;
 * time the block with the 1.2 constraints: core_clk at 800 ps, with the same
   uncertainties, and the trace and APB budgets of 1.1 at the pins. The trace
   stream keeps 445 ps of output and input delay, which leaves the block
@@ -316,8 +361,15 @@ Full load (workload run)  27.444 mW       49.348 mW      76.792 mW
 Idle (bus in power-down)  0.514 mW        25.031 mW      25.545 mW
 ========================= =============== ============== =================
 
+========================= =============== ============== =================
+Release 1.3 (run R18)     Standard cells  SRAMs          Total
+========================= =============== ============== =================
+Full load (workload run)  19.426 mW       49.387 mW      68.813 mW
+Idle (bus in power-down)  0.491 mW        25.031 mW      25.522 mW
+========================= =============== ============== =================
+
 The figures are sign-off's power check on the routed netlist at TT with the
-workload's activity. The SRAM column is an estimate: it is the macro's
+workload's activity. The first table holds for 1.1 (run R08 and later). The SRAM column is an estimate: it is the macro's
 typical-only Liberty (0.13 mW of leakage each, and about 3.0 mW of internal
 power each at full load) plus the 3 mW per macro that the specification
 assumes, which sign-off adds in both windows.
@@ -356,7 +408,7 @@ shift               one 10 ns scan clock on all five clock pins, scan_en held
                     at 1, 4 ns on every scan and functional port
 =================== ==========================================================
 
-The table holds for 1.0 and 1.1. The 1.2 constraints (dcc_1250_func.sdc and
+The table holds for 1.0, 1.1 and 1.3, which signs off with the 1.1 files. The 1.2 constraints (dcc_1250_func.sdc and
 dcc_1250_shift.sdc in the project, dcc_func.sdc and dcc_shift.sdc in its
 views) differ only in core_clk's period, 800 ps, in the scan ports' budget on
 core_clk chains (40% of 800 ps), and in the bound of the crossings launched
@@ -371,15 +423,16 @@ block's instance path in front. The Liberty views need none of them.
 Views
 -----
 
-``make handoff`` builds the hand-off views of release 1.2 from the grade's
-database into ``build/handoff``, and ``make signoff`` builds them too.
-``make handoff-1.1`` builds those of release 1.1 from the ECO database into
-``build/handoff_1.1`` (also in ``make signoff``), and ``make handoff-1.0``
-those of release 1.0 into ``build/handoff_1.0``. All come from the routed
-database of the same run, which is run R14 for releases 1.2 and 1.1 and run
-R09 for release 1.0. The SPEF of 1.1 and 1.2 is written by the extractor that
-sign-off runs, and the Liberty views of every release by the layout tool on
-its own extraction (see the tools notes).
+``make handoff`` builds the hand-off views of release 1.3 from the low-power
+build's database into ``build/handoff``, and ``make signoff`` builds them too.
+``make handoff-1.2`` builds those of release 1.2 from the grade's database
+into ``build/handoff_1.2``, ``make handoff-1.1`` those of release 1.1 from the
+ECO database into ``build/handoff_1.1`` (both also in ``make signoff``), and
+``make handoff-1.0`` those of release 1.0 into ``build/handoff_1.0``. All come
+from the routed database of the same run, which is run R18 for releases 1.3,
+1.2 and 1.1 and run R09 for release 1.0. The SPEF of 1.1, 1.2 and 1.3 is
+written by the extractor that sign-off runs, and the Liberty views of every
+release by the layout tool on its own extraction (see the tools notes).
 
 ============== ======================== ==================================================
 View           File                     Use and how it is made
@@ -429,14 +482,17 @@ A check of the views (``scripts/check_views.py``) compares the abstract's
 size and pins with the final DEF, requires every output's clock-to-output
 delay to fall from SS to TT to FF, and compares the setup and hold of every
 lane pin in the SS and FF views with the lane data sheet, within 5.0 ps.
-For release 1.2 it also requires the abstract's SIZE and every PIN to equal
+For releases 1.2 and 1.3 it also requires the abstract's SIZE and every PIN to equal
 those of the 1.1 LEF, and it was seen to fail on a copy of that LEF with one
 pin moved by 1 nm (run R14). On run R09 (1.0) and on run R11 (1.1) alike the
 views have 415 pins and 177 timed outputs, whose clock-to-output delays span
 278.6 to 514.7 ps at SS, 191.2 to 357.6 ps at TT and 142.1 to 268.9 ps at
 FF, early arc to late. On run R14 the 1.2 views have the same 415 pins and
 177 timed outputs, spanning 280.5 to 509.4 ps at SS, 191.9 to 359.0 ps at TT
-and 142.1 to 271.8 ps at FF.
+and 142.1 to 271.8 ps at FF. The 1.3 views have the same 415 pins and 177
+timed outputs, spanning 304.6 to 546.1 ps at SS, 210.3 to 377.8 ps at TT and
+156.8 to 284.3 ps at FF, later than 1.1's by the deeper trees behind the
+gates, and their lane pins agree with the data sheet within 3.8 ps (run R18).
 
 The block is one level with no hardened block inside, so there is no
 hierarchy of its own to time flat. A top that places it times it through

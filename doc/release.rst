@@ -1,6 +1,140 @@
 PORTICO-DCC releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is a low-power build of 1.1: the 1.1 RTL, unchanged, synthesized
+with register clock gating and laid out anew at 1.125 GHz in the same die,
+with the same pins. Its source is commit 409345d. The 1.0 sources, ECO 1 and
+the grade are unchanged there, except that one make rule now writes the
+threshold share of every synthesis folder and the 1.2 views moved to ``make
+handoff-1.2``, neither of which changes a built file. Run R18 built it with
+``make signoff`` from a clean checkout of that commit, with ``build/`` a link
+to an empty folder under /var/cache and an empty HOME: 1.0 was rebuilt, ECO 1
+applied to it, the grade and the low-power build made from the 1.1 sources,
+and the four configurations signed off under the release bars
+(runs/r18_release_1_3.rst). Every figure of this section comes from R18
+unless a row names another run. The commits that carry this record change
+only documents, run records, and report scripts with their make rules, none
+of which ``make signoff`` runs.
+
+The build's synthesis wraps the base script with clock gating
+(``tools/synth_lp.tcl``) and reads a generated copy of the constraints
+without the crossing bounds (``constraints/dcc_lp_synth.sdc``, from
+``scripts/lp_synth_sdc.py``), because with them synthesis gates no register
+of the core units (run R16). A build step puts the gates' test enables on
+scan_en (``scripts/gate_test_enable.py``). Layout and sign-off read the 1.1
+constraints, the settings are ``flow/lp.tcl`` (the pin file), and every
+other layout setting is 1.0's.
+
+Sign-off
+~~~~~~~~
+
+The release run's sign-offs, ``signoff run signoff/NAME.toml -j 8
+--release`` inside ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS dcc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dcc_1250: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dcc_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   dcc_lp frozen: ports, pins, pin_order, outline: 0 changes against 1.0's final DEF
+   dcc_lp faults: record_extra_stage caught by the bench (record_within_latency),
+                  moved_pin caught by frozen:pins (1 change: apb_clk)
+
+The 1.0, 1.1 and 1.2 netlists, final DEFs and GDS files of the run are
+byte-identical to R14's. The own checks passed on the four databases, with
+the listed miss of the low-power build's starting utilization, and the view
+checks and SPEF total checks passed on the 1.1, 1.2 and 1.3 views.
+
+Targets
+~~~~~~~
+
+The targets of the low-power build, as measured on its database by sign-off
+of dcc_lp and by its own checks in run R18.
+
+============================================ ============================ ======================================
+Target (specification)                       Limit                        Measured (R18, 1.3)
+============================================ ============================ ======================================
+Power, workload at TT                        72.6 mW                      68.813 mW (19.426 mW in cells)
+Idle standard-cell power against full load   15%                          2.5% (0.491 of 19.426 mW)
+Core clock, setup at SS with 5% OCV          888.9 ps, 25 ps uncertainty  +31.5 ps (func, SS), TNS 0
+Hold at SS and FF, both modes                8 ps uncertainty             +10.6 ps (shift, FF), +11.2 ps (func)
+Gate enables at the gate's clock (func)      no negative slack            +111.1 / +106.0 ps (SS setup / hold)
+Mismatch record latency                      10 core cycles               8 cycles (RTL check, every run)
+Throughput, sustained workload               355 bursts per 1,000 cycles  355
+core_clk insertion and skew (SS)             350 and 80 ps                303.0 to 335.3 and 32.3 ps
+Lane insertion, pin to flop (SS)             350 ps                       284.7, 235.2, 274.1 ps at most
+Lane spread across its flops (SS)            80 ps                        22.6, 12.2, 16.9 ps
+Lane data sheet, pins outside the window     none at SS and FF            none
+SLVT share of cells                          32%                          2.7% (1,046 of 38,562)
+Starting utilization, die area               54%, 36,640 um2 at most      51.74% (missed), 36,633 um2
+Static IR drop per rail                      3%                           2.42% VDD, 2.02% VSS (estimate)
+Signal routing layers                        M1 to M7                     M1 to M7, 0 violations
+Scan                                         16 chains, gates open        16 chains, 11,556 flops; 1,276 gates
+Coverage, lines and branches                 90%                          100% and 100%
+Mutants, all and control                     85% and 70%                  96.7% and 90%
+Drop-in against 1.1                          same die, pins, pin order    0 changes; LEF SIZE, 415 pins equal
+Hand-off SPEF against sign-off               2% of total capacitance      +0.00% (57.896 pF)
+============================================ ============================ ======================================
+
+Lane insertion and spread are given for dq0, ca and dq1 in that order. The
+gate enable figures come from ``make lp-gate-slack`` on the layout's own
+extraction (run R17).
+
+Power
+~~~~~
+
+=================== ========= ========= =========
+Group (mW)          1.1 (R11) 1.3       Change
+=================== ========= ========= =========
+Clock network       6.918     7.082     +0.164
+Registers           16.184    8.518     -7.666
+Logic               4.342     3.826     -0.516
+SRAMs               49.348    49.387    +0.039
+Total               76.792    68.813    -7.979
+=================== ========= ========= =========
+
+The split is ``make power-split`` on the power folders of the two sign-off
+runs, and its totals equal sign-off's. The registers' clock pins drew 14.459
+mW in 1.1 and 6.400 mW in 1.3.
+
+Open items and known weaknesses of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project has no signoff/pending list and no tb/pending rows: the four
+configurations pass under the release bars. The weaknesses of 1.1 and 1.2
+stand, and in addition:
+
+- The starting utilization is 51.74%, below the band of 54% +/- 0.25 points.
+  Gating removes the gated registers' hold multiplexers, the outline is that
+  of 1.1, and cells that serve no function are never added, so the target is
+  missed by design. The floorplan check fails on that item alone, and
+  ``make lp-floorplan-check`` passes only while that is so.
+- Synthesis reads constraints without the crossing bounds, since with them
+  it gates no core register (62 trials, run R16). Each crossing is then held
+  to one core period, never looser than the base bound, and layout and
+  sign-off read the base constraints.
+- The tree builder put a buffer behind almost every gate (1,281 core clock
+  buffers against 319 in 1.0). Gates of five to eight flops need none, so
+  some clock power is left there. Threshold and sizing recovery were not run.
+- The lanes were rebuilt. 410 setup and hold figures move by more than 5 ps
+  against 1.1 (up to +54.6 ps, ca_data[10] SS setup), each split into data
+  path and capture clock (runs/lane_moves_1_3.rst). Why the tree builder put
+  the capture registers two buffer levels deeper was not traced.
+- Savings that need an RTL change are left for a later release of the RTL:
+  clocking each SRAM pair only when it is accessed, and holding the 256-bit
+  compare's operands still.
+
+Not run for 1.3
+~~~~~~~~~~~~~~~
+
+- The items under Not run for 1.2, 1.1 and 1.0 below.
+- A timing of the 1.3 views inside a top, threshold voltage and sizing
+  recovery, and the gate enable slack on sign-off's own parasitics.
+
 Release 1.2
 -----------
 

@@ -525,3 +525,31 @@ At 0.8 ns, in runs R13 and R14:
   at the shorter period
 
 No bench item fails at 0.8 ns, so the grade has no tb/pending rows.
+
+Release 1.3: the bench on the gated netlist
+-------------------------------------------
+
+The low-power build is made from the 1.1 RTL at the 1.1 core period, so its
+bench, model, runs, random starts and four-state reset check are those of
+1.1, run on the same sources (``make own-checks-eco1``). What is new is the
+netlist: 1,272 clock gates that synthesis inferred stand in front of 7,223
+register bits, in place of their hold multiplexers. In runs R16 to R18:
+
+- sign-off's gate-level runs pass on the build's final netlist, and its
+  equivalence check proves the netlist against the 1.1 sources with scan_en
+  at 0, as does the placed netlist's proof in CI (``make lp-equivalence``)
+- all twelve runs pass on the RTL with 355 bursts per 1,000 core cycles,
+  coverage and mutants are those of 1.1, and the fault with one more record
+  stage fails the bench
+- the scan shift simulation passes on all 16 chains, and scan_en reaches the
+  test enable of all 1,276 gates through buffers and inverters only
+  (``make lp-gate-check`` on the routed netlist)
+
+The shift simulation depends on those test enables. On a copy of the routed
+netlist with the test enable of one gate (clockgate$_500) tied low, chains
+10 and 11 failed (48 and 49 wrong output bits, the first wrong flops bits of
+u_table.entry_q[17]) and the simulation ended in SCAN FAIL (``make scan-sim
+SCAN_NETLIST=...``). The gate check fails on a copy with one gate's test
+enable on another net.
+
+No bench item fails on the build, so it has no tb/pending rows.

@@ -167,6 +167,26 @@ macros.
      - 22 tracks at global route
      - 0 (router), 0 (deck)
      - 7,431
+   * - R17
+     - 32f7e87 (record in 409345d)
+     - low-power build 1.3: the R16 database signed off with --record,
+       SIGNOFF PASS dcc_lp; power split, gate enables and lane moves
+     - +31.5
+     - 0
+     - +10.6 (shift, FF)
+     - 22 tracks at global route
+     - 0 (router), 0 (deck)
+     - 7,431
+   * - R18
+     - 409345d
+     - make signoff, clean checkout, release bars, dcc, dcc_eco1, dcc_1250
+       and dcc_lp (release 1.3)
+     - +31.5 (1.3), +38.5 (1.2), +46.9 (1.0, 1.1)
+     - 0
+     - +10.6 (1.3, shift, FF)
+     - 22 tracks at global route (1.3)
+     - 0 (deck)
+     - 7,431 (1.3)
 
 Records:
 
@@ -195,3 +215,9 @@ Records:
   checkout on a replacement machine
 - ``r16_lp_first.rst``: the low-power build's synthesis trials, first layout
   and first sign-off
+- ``r17_lp_signoff.rst``: the low-power build's record run, its power split
+  against 1.1, the gate enables and the lane moves
+- ``r18_release_1_3.rst``: release 1.3, the four configurations from a clean
+  checkout
+- ``lane_moves_1_3.rst``: every lane figure of 1.3 that moves by more than
+  5 ps against 1.1, split into data path and capture clock (generated)
