@@ -36,10 +36,10 @@ if {[info exists ::env(PNR_REPORT_CORNER)]} {
     }
   }
 
-  # GATE LEAD
+  # CLOCK AHEAD OF THE REGISTERS
   # The mean arrival at the registers behind each inferred gate, through the
   # buffers of its subtree, less the arrival at the gate's own clock pin.
-  set leads {}
+  set aheads {}
   foreach gate [[ord::get_db_block] getInsts] {
     if {![string match clockgate* [$gate getName]]} {
       continue
@@ -63,15 +63,15 @@ if {[info exists ::env(PNR_REPORT_CORNER)]} {
       }
     }
     if {[llength $arrivals] > 0} {
-      lappend leads [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $gate_arrival}]
+      lappend aheads [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $gate_arrival}]
     }
   }
-  if {[llength $leads] == 0} {
-    puts "ROW lead none"
+  if {[llength $aheads] == 0} {
+    puts "ROW ahead none"
   } else {
-    set sorted [lsort -real $leads]
-    puts [format "ROW lead %d %.1f %.1f %.1f" [llength $leads] [lindex $sorted 0] \
-      [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] [lindex $sorted end]]
+    set sorted [lsort -real $aheads]
+    puts [format "ROW ahead %d %.1f %.1f %.1f" [llength $aheads] [lindex $sorted 0] \
+      [expr {[tcl::mathop::+ {*}$aheads] / [llength $aheads]}] [lindex $sorted end]]
   }
   exit 0
 }
@@ -86,7 +86,7 @@ set failed 0
 puts [format "%-7s %-9s %6s %-6s %10s  %s" corner gates count check slack_ps endpoint]
 foreach row $rows {
   lassign $row corner group count check value endpoint
-  if {$group eq "lead"} {
+  if {$group eq "ahead"} {
     continue
   }
   if {$count eq "none"} {
@@ -101,7 +101,7 @@ foreach row $rows {
 }
 foreach row $rows {
   lassign $row corner group count least mean most
-  if {$group eq "lead" && $count ne "none"} {
+  if {$group eq "ahead" && $count ne "none"} {
     puts [format "%-7s clock ahead of the registers at %s gates: %.1f to %.1f ps, mean %.1f ps" \
       $corner $count $least $most $mean]
   }
