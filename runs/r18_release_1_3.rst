@@ -111,3 +111,6 @@ coverage and mutants as in 1.0). The six steps of the low-power build passed:
 constraints against their source, flow to placement (157 s), the proof of the
 placed netlist (46 s), the early sign-off (332 s), the floorplan check with
 its listed miss, and the gates' test enables.
+
+CI on a fresh clone of the records commit 092dc2b with an empty HOME, run
+alone after R18: 19 passed, 0 failed in 1,670 s.
