@@ -741,6 +741,177 @@ added to fill it, so this target is missed by design. The floorplan check
 still runs in full, and the build's target passes only while that item is
 its one failure and lies below the band.
 
+The spare cells of release 1.4
+------------------------------
+
+Release 1.4 is the low-power build laid out again with spare cells, so that a
+fix found after the masks are made needs only new metal masks. It lays out
+the synthesized netlist of 1.3 unchanged, on the same die and pins, and it is
+the base of any later metal-only ECO. The spare population is planned from
+the kinds of fix that this design's units can need, never from a particular
+fix.
+
+Count and mix
+~~~~~~~~~~~~~
+
+A fix after tape-out corrects logic that is already there. In this design we
+expect five kinds:
+
+- a decode term (a command, bank or address compare in the decoder, the
+  pending table or the APB map), which takes two- and three-input NAND and
+  NOR gates with inverters
+- an enable or select (a FIFO write, a queue push, a mode select), which takes
+  an AND-OR or OR-AND-invert gate
+- a status or error flag (a sticky error bit, a counter overflow), which
+  takes a flip-flop and an OR term
+- a counter or pipeline bit (a missing stage, a wrap), which takes a
+  flip-flop and an XOR
+- an inverted polarity (an active-low enable, a swapped compare), which takes
+  an inverter
+
+ECO 1 is one data point. It took three inverters and twelve gates of an
+address decode, so a decode fix of its size spends about two clusters. A net
+that a fix must carry across a unit (about 50 to 100 um) needs a stronger
+driver than an x1 gate, so each cluster holds one BUFx4f.
+
+=========== ========== ======= =========== ============== ==============
+Label       Cell       Count   Area (um2)  Leakage TT     Leakage SS
+=========== ========== ======= =========== ============== ==============
+inv         INVx2      2       0.117       102 pW         1,414 pW
+nand2       NAND2x1    2       0.175       91 pW          1,020 pW
+nor2        NOR2x1     2       0.175       82 pW          1,353 pW
+nand3       NAND3x1    1       0.160       59 pW          555 pW
+ao22        AO22x1     1       0.131       55 pW          755 pW
+oai21       OAI21x1    1       0.117       70 pW          955 pW
+xor2        XOR2x1     1       0.175       116 pW         1,546 pW
+buf         BUFx4f     1       0.117       136 pW         1,886 pW
+dff         DFFHQNx1   2       0.583       230 pW         3,148 pW
+tiehi       TIEHIx1    1       0.044       0.4 pW         0.6 pW
+tie (low)   TIELOx1    1       0.044       0.8 pW         0.9 pW
+Cluster                15      1.837       942 pW         12,633 pW
+=========== ========== ======= =========== ============== ==============
+
+Every cell is RVT. The leakage is the mean over the input states in the
+Liberty views. The two flip-flops of each cluster are enough for a two-bit
+state or flag fix, and every unit has several clusters within reach. The
+TIEHIx1 lets a fix take a constant 1 without a new cell.
+
+Reach and clusters
+~~~~~~~~~~~~~~~~~~
+
+A fix puts a spare gate into a path, and the wire to the spare and back is
+new delay. We allow that detour the delay of one more gate at SS, 44 ps or 5%
+of the 888.9 ps core period. At SS a NAND2x1 slows by 6.4 ps per fF of load
+(Liberty, 20 ps input slew), and the router's estimate for signal wires is
+0.173 fF and 32.3 ohm per um. For a spare at Manhattan distance d, the old
+driver and the spare each drive a wire of length d:
+
+``2 x 6.4 x 0.173 d + 2 x 0.38 x 0.0323 x 0.173 d^2 = 2.22 d + 0.0042 d^2 ps``
+
+which reaches 44 ps at d = 18.6 um. The reach is therefore 18 um: every
+register of the core, lane, APB and trace logic must have a whole cluster
+within 18 um (Manhattan) of it. A fix that must go further uses the cluster's
+BUFx4f, which loads the wire at 1.6 ps per fF.
+
+- Candidate sites lie on a square grid of 18 um pitch over the core, which
+  puts every point of the core within 18 um of a grid point.
+- A script (flow/insert_spares.tcl) finds the rows, the macros with their
+  halo, the placement blockages and the fences by query. A cluster takes two
+  rows about 4 um wide around its site, on rows, clear of every keep-out, and
+  either wholly inside one fence or outside every fence. A grid point that
+  fails moves to the nearest point that fits.
+- A site with no register within reach is dropped.
+- Every lane fence gets its own clusters, so the lane capture regions have
+  spares inside their fences. The pending table (u_table) gets a cluster
+  inside the box of its registers.
+- A register still out of reach would get a cluster of its own beside it.
+
+On the 1.3 netlist this gives about 70 clusters. The count follows from the
+reach alone, never from the utilization target.
+
+Insertion
+~~~~~~~~~
+
+- The clusters are inserted after global placement and the scan stitch, as
+  a stage of their own (3_3_spares), and legalized with the other cells.
+- Each cluster has one TIELOx1 whose output net ties every input of the
+  cluster's spares, the flip-flops' data and clock pins included. The kit's
+  gates take constants from tie cells, never straight from a rail. Every
+  output is left open.
+- Every spare but the flip-flops is dont_touch, and so is the tie net, so
+  that the repair and ECO stages neither use nor remove them. The tree
+  builder stops at a dont_touch flip-flop, so the spare flip-flops stay free.
+- The spare flip-flops are DFFHQNx1, not scan flops, and they are not on the
+  scan chains. The scan notes say so.
+- Sign-off takes the spares without an entry. A fix connects them and is
+  then judged as any netlist change.
+
+Clock of the spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We tie the clock pin low. A tied flip-flop draws leakage alone and is no
+sink of any tree. A fix must then reach a clock net in metal, for which the
+nearest leaf net of the tree serves: leaves run through every register area,
+and one more clock pin (0.47 fF) with a few um of wire slows that leaf by
+1 to 2 ps.
+
+The other choice is a spare clock gate in each cluster, on the tree, with
+its enable tied low. Its 2.19 fF clock pin would be charged on every cycle
+(1.2 uW at 0.7 V and 1.125 GHz, and about as much inside the gate), so about
+2.5 uW a cluster or 0.17 mW for 70 clusters, and the tree would get 70 more
+sinks. A fix would then only lift the enable, and its flip-flops would be
+clocked on a balanced branch. The tied clock costs a fix a short clock wire
+and costs nothing in power, which keeps the power goal of 1.4 at that of
+1.3, so we take it.
+
+Share and power goal
+~~~~~~~~~~~~~~~~~~~~
+
+With about 70 clusters the spares are about 1,050 cells and 129 um2, 0.37
+points of utilization on the 34,671 um2 core, and leak 66 nW at TT and 0.88
+uW at SS. The starting utilization is reported both ways: without the
+spares, as the floorplan check measures every build (after the scan swap),
+and with them (after the spare stage). 1.3's listed utilization miss
+(51.74%) stands unless the spares bring the figure into the band, which
+0.37 points cannot.
+
+Their own power is their leakage, since no spare has a clock. The goal of
+1.4 is therefore 68.813 mW (1.3, run R18) plus 0.000066 mW, and the
+configuration holds power_mw to 68.8131 mW.
+
+Clock trees of 1.4
+~~~~~~~~~~~~~~~~~~
+
+The layout is rebuilt, so two findings on the trees of 1.3 are settled in it.
+
+- A buffer behind nearly every gate. In 1.3, 1,263 of the 1,272 inferred
+  gates drive one BUFx12 each, the root buffer that the tree builder puts at
+  the head of every tree behind a gate, and that buffer drives the gate's
+  four to six registers. Their registers lie within a median of 7.5 um of
+  the gate (largest 83 um). The rule of 1.4: a gate whose registers lie
+  within a half perimeter of 30 um drives them itself. Its net is kept from
+  the tree builder while the trees are built. An ICGx1 driving them directly
+  reached 80 ps of clock slew at TT in the trials of run R19, over
+  sign-off's 60 ps, so
+  such a gate is sized to ICGx2 up to 20 um and ICGx3 up to 30 um (at most
+  43 and 31 ps at TT in those trials). Wider gates keep their trees. We expect
+  about 500 core clock buffers in place of 1,281, and less clock network
+  power, since every removed BUFx12 switched with its gate.
+- The lane capture registers two levels deeper. The tree builder balances
+  the registers behind the lane root gates against the gated FIFO words,
+  which come a gate delay later, so the capture registers were pushed down by
+  that delay, one buffer level deeper for DQ and two for CA than in 1.1. In
+  1.4 the trees behind the lane root gates are built first with the gates
+  counted as plain sinks, and kept while the rest is built. The capture
+  registers then sit at the shallowest level of their tree, and the gated
+  FIFO words come a gate delay after them. The lane spread grows by about
+  that delay, which stays within the 80 ps limit, and the capture clock
+  comes earlier, which takes hold delay off the lane data pins.
+
+Each change must cost no other target. A tree that three well-founded
+attempts cannot improve stays as in 1.3, with its figures and reason in the
+run records.
+
 Status
 ------
 
