@@ -73,16 +73,16 @@ lp-scan-sim:
 	  SCAN_DIR=$(BUILD)/dft/scan_lp
 
 # HAND-OFF VIEWS OF 1.3
-# make handoff writes them to build/handoff, as for 1.2: the SPEF from the open extractor that
+# make handoff-1.3 writes them to build/handoff_1.3, as for 1.2: the SPEF from the open extractor that
 # sign-off runs, held to sign-off's total, and an abstract equal to the 1.1 abstract in size and
 # in every pin. The lane comparison is seen to fail on a copy of the views with one pin's FF hold
 # 6 ps off.
 LP_SIGNOFF_SPEF := $(BUILD)/signoff/dcc_lp/parasitics/SS.spef
 
-.PHONY: handoff
-handoff: $(ECO_HANDOFF)/views.done
+.PHONY: handoff-1.3
+handoff-1.3: $(ECO_HANDOFF)/views.done
 	python3 scripts/test_check_views_lef.py $(ECO_HANDOFF)/dcc.lef
-	@$(LP_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SIGNOFF_SPEF=$(LP_SIGNOFF_SPEF) \
+	@$(LP_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff_1.3 HANDOFF_SIGNOFF_SPEF=$(LP_SIGNOFF_SPEF) \
 	  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF)/dcc.lef
-	python3 scripts/test_check_views_lanes.py $(BUILD)/handoff $(LP_PNR)/6_final.def $(LP_REPORTS)/lane_datasheet.rst
+	python3 scripts/test_check_views_lanes.py $(BUILD)/handoff_1.3 $(LP_PNR)/6_final.def $(LP_REPORTS)/lane_datasheet.rst
 

@@ -21,6 +21,10 @@ export PNR_TOOL_OPTIONS
 PNR_ECO ?= 1
 PNR_FINAL_SOURCE := $(if $(filter 1,$(PNR_ECO)),7_eco_2,5_route)
 
+# Detailed placement starts from the scan stitch, or where a build inserts
+# spare cells, from that stage.
+PNR_PLACE_SOURCE ?= 3_2_scan_stitch
+
 # A speed grade names its settings file and the files that it reads (the pin
 # file); the base grade names none.
 PNR_GRADE_SETTINGS ?=
@@ -66,7 +70,8 @@ $(eval $(call pnr_stage,1_floorplan,floorplan,,flow/pdn.tcl $(PNR_NETLIST)))
 $(eval $(call pnr_stage,2_scan_swap,scan,swap,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_1_global_place,place,global,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,3_2_scan_stitch,scan,stitch,$(PNR_DIR)/3_1_global_place.odb))
-$(eval $(call pnr_stage,3_place,place,detail,$(PNR_DIR)/3_2_scan_stitch.odb flow/place_checks.tcl))
+$(eval $(call pnr_stage,3_3_spares,insert_spares,,$(PNR_DIR)/3_2_scan_stitch.odb))
+$(eval $(call pnr_stage,3_place,place,detail,$(PNR_DIR)/$(PNR_PLACE_SOURCE).odb flow/place_checks.tcl))
 $(eval $(call pnr_stage,4_cts,cts,,$(PNR_DIR)/3_place.odb $(PNR_SHIFT_SDC)))
 $(eval $(call pnr_stage,5_route,route,,$(PNR_DIR)/4_cts.odb))
 $(eval $(call pnr_stage,7_eco,eco,5_route,$(PNR_DIR)/5_route.odb $(PNR_SHIFT_SDC)))

@@ -7,6 +7,7 @@ include tools/dft.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/lp.mk
+include tools/spare.mk
 
 .PHONY: floorplan place cts route final eco
 floorplan: pnr-floorplan
