@@ -32,13 +32,100 @@ dict for {port name} $clock_root_gates {
     [microns [$box xMin]] [microns [$box yMin]] [microns $distance] $port]
 }
 
+# DIRECT GATES
+# The tree builder puts a tree, at least its root buffer, behind every clock
+# gate. Where gate_direct_span is set, a gate whose registers lie within that
+# half perimeter of it drives them itself instead, sized by the span, and its
+# net is kept from the tree builder while the trees are built.
+set kept_nets {}
+if {$gate_direct_span > 0} {
+  set root_gates [dict values $clock_root_gates]
+  set direct 0
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $root_gates} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set span [microns [expr {$x1 - $x0 + $y1 - $y0}]]
+    if {$span > $gate_direct_span} {
+      continue
+    }
+    foreach {limit master} $gate_direct_sizes {
+      if {$span <= $limit} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+    }
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+    incr direct
+  }
+  puts "Clock tree: $direct gates drive their registers directly"
+}
+
 # CLOCK TREE
 # Clock wires are estimated as M5, about 19 ohm/um, in place of the platform's
 # 51, because the trunks are routed on M5 to M7. The SRAM clock pins stay on
 # the register tree as sinks and are balanced with the flops.
 set_wire_rc -clock -layer $clock_wire_layer
+
+# Where lane_trees_first is set, the trees behind the lane root gates are built
+# first with the inferred gates taken as plain sinks, which keeps the
+# registers that need no gate, the capture registers among them, from waiting
+# for the gated ones. Those trees are then kept while the rest is built, so
+# the lane port trees are balanced against them.
+if {$lane_trees_first} {
+  set lane_nets {}
+  foreach {port name} $clock_root_gates {
+    if {$port ne "core_clk"} {
+      lappend lane_nets [[[[block] findInst $name] findITerm GCLK] getNet]
+    }
+  }
+  set lane_names {}
+  foreach net $lane_nets {
+    lappend lane_names [$net getName]
+  }
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $lane_names \
+    -no_insertion_delay {*}[tool_options clock_tree_synthesis]
+  while {[llength $lane_nets]} {
+    set net [lindex $lane_nets 0]
+    set lane_nets [lrange $lane_nets 1 end]
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend lane_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[tool_options clock_tree_synthesis]
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 
 # Port delays count from the mean arrival at the registers once the tree
 # stands, so the constraints are read again on the new tree.

@@ -12,7 +12,7 @@ switch $::env(FLOW_STEP) {
     save_stage 3_1_global_place
   }
   detail {
-    load_stage 3_2_scan_stitch
+    load_stage $place_detail_source
     estimate_parasitics -placement
 
     # ELECTRICAL REPAIR

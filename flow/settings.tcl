@@ -91,6 +91,7 @@ set place_seed        1
 set place_slew_margin 10
 set place_cap_margin  10
 set port_buffer_cell  BUFx3_ASAP7_75t_R
+set place_detail_source 3_2_scan_stitch     ;# stage that detailed placement starts from
 
 # CLOCK TREE
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -101,6 +102,9 @@ set clock_skew_bound  40                    ;# ps, half the skew budget
 set clock_root_gates [dict create \
   core_clk u_power.u_gate.u_icg dq0_clk u_dq0.u_gate.u_icg \
   dq1_clk u_dq1.u_gate.u_icg ca_clk u_ca.u_gate.u_icg]
+set gate_direct_span  0                     ;# um; 0 gives every clock gate its own tree
+set gate_direct_sizes {}
+set lane_trees_first  0
 
 # TIMING REPAIR
 # The delay cells are barred with the other xp cells and freed for hold repair

@@ -31,9 +31,12 @@ MACRO_FILL = "#e8d8cc"
 MACRO_FRAME = "#5a3428"
 FENCE_COLOUR = "#000000"
 PIN_COLOUR = "#303030"
+SPARE_COLOUR = "#ff00ff"
+SITE_COLOUR = "#000000"
 TEXT_COLOUR = "#000000"
 
 NEUTRAL_ENTRIES = [
+    ("spare", "spare cell"),
     ("macro", "SRAM macro"),
     ("clock", "clock tree buffer"),
     ("flow", "buffer, repair (flow)"),
@@ -41,6 +44,7 @@ NEUTRAL_ENTRIES = [
 ]
 
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|cts)")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "ENDCAP", "CORE ANTENNACELL"}
 # Scan and clock pins join every unit on a chain or a tree, so they carry no
@@ -211,6 +215,8 @@ def assign_units(design, masters):
         unit = unit_of(name)
         if masters[master]["class"] in PHYSICAL_CLASSES:
             kind[name] = "physical"
+        elif SPARE_NAME.match(name):
+            kind[name] = "spare"
         elif CLOCK_NAME.match(name):
             kind[name] = "clock"
         elif unit:
@@ -258,7 +264,7 @@ def cell_box(x, y, orientation, size, dbu_per_um):
     return x, y, x + width, y + height
 
 
-def draw(design, masters, kind, label, output, title, image_width):
+def draw(design, masters, kind, label, output, title, image_width, sites=()):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -282,6 +288,8 @@ def draw(design, masters, kind, label, output, title, image_width):
               ("flow", FLOW_COLOUR, FLOW_COLOUR, 0)]
     styles += [(unit, colours[unit], colours[unit], 0) for unit in order]
     styles += [("clock", CLOCK_COLOUR, CLOCK_COLOUR, 0),
+               ("spare", SPARE_COLOUR, SPARE_COLOUR, 0),
+               ("site", None, SITE_COLOUR, 2),
                ("macro", MACRO_FILL, MACRO_FRAME, 2),
                ("die", None, PIN_COLOUR, 1),
                ("fence", None, FENCE_COLOUR, 2),
@@ -329,7 +337,7 @@ def draw(design, masters, kind, label, output, title, image_width):
         group = kind[name]
         if group in ("named", "logic") and name in label:
             layer = label[name]
-        elif group in ("physical", "clock"):
+        elif group in ("physical", "clock", "spare"):
             layer = group
         else:
             layer = "flow"
@@ -353,6 +361,16 @@ def draw(design, masters, kind, label, output, title, image_width):
                 text(line, (x1 + x2) / 2 + offset, (y1 + y2) / 2, size, centre=True, rotate=True)
             else:
                 text(line, (x1 + x2) / 2, (y1 + y2) / 2 - offset, size, centre=True)
+
+    # SPARE CLUSTERS
+    # Each site gets a frame of 5 um around it and its number.
+    for number, x_um, y_um in sites:
+        x = x_um * dbu_per_um
+        y = y_um * dbu_per_um
+        reach = 5.0 * dbu_per_um
+        top.shapes(layers["site"]).insert(db.Box(round(x - reach), round(y - reach),
+                                                 round(x + reach), round(y + reach)))
+        text(number, x, y + reach + 1.2 * dbu_per_um, NOTE_TEXT_UM, centre=True, backing=True)
 
     # FENCES
     for name, rectangles in sorted(design["regions"].items()):
@@ -412,6 +430,8 @@ def draw(design, masters, kind, label, output, title, image_width):
     entries.append(None)
     entries += [(layer, caption) for layer, caption in NEUTRAL_ENTRIES if counts[layer]]
     entries.append(("fence", "fence (region)"))
+    if sites:
+        entries.append(("site", "spare cluster, number"))
     notes = ["Synthesized logic (_NNNNNN_) is",
              "drawn in the unit of the cells",
              "it connects to."]
@@ -478,6 +498,7 @@ def main():
     parser.add_argument("png_file", metavar="PNG")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--width", type=int, default=IMAGE_WIDTH, help="picture width in pixels")
+    parser.add_argument("--spares", help="spare cluster sites (cluster x_um y_um region), marked")
     parser.add_argument("--lef", action="append", default=[],
                         help="cell or macro LEF, instead of those in the settings")
     args = parser.parse_args()
@@ -536,8 +557,23 @@ def main():
     logic = [name for name, value in kind.items() if value == "logic"]
     orphans = sum(1 for name in logic if name not in label)
 
+    sites = []
+    if args.spares:
+        if not os.path.isfile(args.spares):
+            fail(f"spare sites file {args.spares} not found")
+        with open(args.spares) as handle:
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.split()
+                if len(fields) != 4:
+                    fail(f"{args.spares}: unreadable line {line.strip()!r}")
+                sites.append((fields[0], float(fields[1]), float(fields[2])))
+        if not sites:
+            fail(f"{args.spares} lists no cluster")
+
     title = f"{design['name']}  {os.path.basename(args.def_file)}  placement by unit"
-    counts, unplaced = draw(design, masters, kind, label, args.png_file, title, args.width)
+    counts, unplaced = draw(design, masters, kind, label, args.png_file, title, args.width, sites)
     if not os.path.isfile(args.png_file) or os.path.getsize(args.png_file) == 0:
         fail(f"the viewer wrote no picture to {args.png_file}")
 
