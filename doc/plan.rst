@@ -813,8 +813,10 @@ register of the core, lane, APB and trace logic must have a whole cluster
 within 18 um (Manhattan) of it. A fix that must go further uses the cluster's
 BUFx4f, which loads the wire at 1.6 ps per fF.
 
-- Candidate sites lie on a square grid of 18 um pitch over the core, which
-  puts every point of the core within 18 um of a grid point.
+- Candidate sites lie on a square grid of 17 um pitch over the core, which
+  puts every point of the core within 17 um of a grid point. The 1 um below
+  the reach is kept for the registers, which still move in detailed
+  placement after the sites are chosen.
 - A script (flow/insert_spares.tcl) finds the rows, the macros with their
   halo, the placement blockages and the fences by query. A cluster takes two
   rows about 4 um wide around its site, on rows, clear of every keep-out, and
@@ -824,10 +826,11 @@ BUFx4f, which loads the wire at 1.6 ps per fF.
 - Every lane fence gets its own clusters, so the lane capture regions have
   spares inside their fences. The pending table (u_table) gets a cluster
   inside the box of its registers.
-- A register still out of reach would get a cluster of its own beside it.
+- A register still out of 17 um reach gets a cluster of its own beside it.
 
-On the 1.3 netlist this gives about 70 clusters. The count follows from the
-reach alone, never from the utilization target.
+On the 1.3 netlist this gives 74 clusters, 72 of them from the grid (run
+R20). The count follows from the reach alone, never from the utilization
+target.
 
 Insertion
 ~~~~~~~~~
@@ -858,7 +861,7 @@ and one more clock pin (0.47 fF) with a few um of wire slows that leaf by
 The other choice is a spare clock gate in each cluster, on the tree, with
 its enable tied low. Its 2.19 fF clock pin would be charged on every cycle
 (1.2 uW at 0.7 V and 1.125 GHz, and about as much inside the gate), so about
-2.5 uW a cluster or 0.17 mW for 70 clusters, and the tree would get 70 more
+2.5 uW a cluster or 0.19 mW for 74 clusters, and the tree would get 74 more
 sinks. A fix would then only lift the enable, and its flip-flops would be
 clocked on a balanced branch. The tied clock costs a fix a short clock wire
 and costs nothing in power, which keeps the power goal of 1.4 at that of
@@ -867,16 +870,15 @@ and costs nothing in power, which keeps the power goal of 1.4 at that of
 Share and power goal
 ~~~~~~~~~~~~~~~~~~~~
 
-With about 70 clusters the spares are about 1,050 cells and 129 um2, 0.37
-points of utilization on the 34,671 um2 core, and leak 66 nW at TT and 0.88
-uW at SS. The starting utilization is reported both ways: without the
+With 74 clusters the spares are 1,110 cells and 136 um2, 0.39 points of
+utilization on the 34,671 um2 core, and leak 70 nW at TT and 0.93 uW at SS. The starting utilization is reported both ways: without the
 spares, as the floorplan check measures every build (after the scan swap),
 and with them (after the spare stage). 1.3's listed utilization miss
 (51.74%) stands unless the spares bring the figure into the band, which
-0.37 points cannot.
+0.39 points cannot.
 
 Their own power is their leakage, since no spare has a clock. The goal of
-1.4 is therefore 68.813 mW (1.3, run R18) plus 0.000066 mW, and the
+1.4 is therefore 68.813 mW (1.3, run R18) plus 0.00007 mW, and the
 configuration holds power_mw to 68.8131 mW.
 
 Clock trees of 1.4

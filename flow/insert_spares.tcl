@@ -3,7 +3,9 @@ load_stage 3_2_scan_stitch
 
 set block [block]
 set database [ord::get_db]
-set reach [dbu $spare_reach]
+# Registers still move in detailed placement, so sites are chosen to reach
+# them with a margin.
+set reach [dbu [expr {$spare_reach - $spare_place_margin}]]
 set half_width [dbu 2.0]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -129,9 +131,7 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
     continue
   }
-  set box [$inst getBBox]
-  lappend registers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend registers [list [$inst getName] {*}[$inst getLocation]]
 }
 set registers [lsort -index 0 $registers]
 
@@ -276,7 +276,7 @@ foreach site $sites {
 
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       if {$name eq "${prefix}_tie"} {
@@ -289,6 +289,9 @@ foreach site $sites {
     }
     if {![$master isSequential]} {
       $inst setDoNotTouch 1
+    }
+    if {$region ne "core"} {
+      [lindex [[$block findRegion $region] getGroups] 0] addInst $inst
     }
   }
   $tie_net setDoNotTouch 1

@@ -21,7 +21,8 @@ set spare_cells {
 }
 set spare_tie_cell    TIELOx1_ASAP7_75t_R   ;# one per cluster, drives every spare input of the cluster
 set spare_reach       18.0                  ;# um, Manhattan, register to cluster site
-set spare_pitch       18.0                  ;# um, grid of candidate sites
+set spare_place_margin 1.0                  ;# um, registers' moves in detailed placement
+set spare_pitch       17.0                  ;# um, grid of candidate sites, the reach less the margin
 set spare_site_radius 5.0                   ;# um, a spare cell's origin from its cluster site
 set spare_own_units   {u_table}             ;# units that get a cluster inside their registers' box
 

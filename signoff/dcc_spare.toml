@@ -35,8 +35,8 @@ sdc = ["constraints/dcc_shift.sdc"]
 
 # POWER
 # The spares add only their own power to 1.3's 68.813 mW (run R18). No spare has a clock, so that
-# is their leakage: 70 clusters of 942 pW at TT (the Liberty mean over input states of their 15
-# RVT cells) are 0.000066 mW, and the goal is 68.8131 mW.
+# is their leakage: 74 clusters of 942 pW at TT (the Liberty mean over input states of their 15
+# RVT cells) are 0.00007 mW, and the goal is 68.8131 mW.
 [[goal]]
 figure = "power_mw"
 max = 68.8131
