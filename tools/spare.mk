@@ -72,6 +72,7 @@ spare-floorplan-check: $(SPARE_PNR)/3_place.def
 # 1.3's, and the clock depth of the lane capture registers.
 spare-layout-checks: $(ECO_REPORTS)/lane_datasheet.rst
 	@status=0; \
+	$(LP_MAKE) $(LP_PNR)/reports/lane_datasheet.rst || status=1; \
 	$(SPARE_MAKE) layout-checks || status=1; \
 	for base in $(ECO_REPORTS) $(LP_REPORTS); do \
 	  python3 scripts/compare_datasheets.py $$base/lane_datasheet.rst $(SPARE_REPORTS)/lane_datasheet.rst \
@@ -108,3 +109,26 @@ handoff: $(ECO_HANDOFF)/views.done
 	@$(SPARE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SIGNOFF_SPEF=$(SPARE_SIGNOFF_SPEF) \
 	  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF)/dcc.lef
 	python3 scripts/test_check_views_lanes.py $(BUILD)/handoff $(SPARE_PNR)/6_final.def $(SPARE_REPORTS)/lane_datasheet.rst
+
+# LANE MOVES
+# Every lane figure of 1.4 that moves by more than 5 ps against 1.1 and against 1.3, split into
+# its data path, capture clock and library parts from the delays measured in the layouts.
+SPARE_LANE_PATHS := $(SPARE_REPORTS)/lane_paths.tsv
+
+$(SPARE_LANE_PATHS): $(SPARE_PNR)/6_final.def $(SPARE_REPORTS)/lane_datasheet.rst scripts/lane_path_delays.tcl
+	PNR_DIR=$(SPARE_PNR) PNR_REPORT_DEF=$< LANE_PATHS_TSV=$@ $(OPENROAD) -no_splash -exit scripts/lane_path_delays.tcl \
+	  > $(SPARE_REPORTS)/lane_paths.log 2>&1 || { tail -5 $(SPARE_REPORTS)/lane_paths.log; exit 1; }
+
+.PHONY: spare-lane-moves
+spare-lane-moves: $(ECO_REPORTS)/lane_paths.tsv $(LP_PNR)/reports/lane_paths.tsv $(SPARE_LANE_PATHS)
+	python3 scripts/lane_path_moves.py $(ECO_REPORTS)/lane_paths.tsv $(SPARE_LANE_PATHS) \
+	  --compare $(SPARE_REPORTS)/lane_datasheet_compare_eco1.rst --report $(SPARE_REPORTS)/lane_moves_1_1.rst
+	python3 scripts/lane_path_moves.py $(LP_PNR)/reports/lane_paths.tsv $(SPARE_LANE_PATHS) \
+	  --compare $(SPARE_REPORTS)/lane_datasheet_compare_lp.rst --report $(SPARE_REPORTS)/lane_moves_1_3.rst
+
+# The spare check is seen to fail on bad copies of the final layout: one cluster removed, a spare
+# moved, a spare output connected, a register out of reach, a cluster left out of the sites.
+.PHONY: spare-check-test
+spare-check-test: $(SPARE_PNR)/6_final.def
+	python3 scripts/test_check_spares.py --def $< --settings $(SPARE_SETTINGS) --sites $(SPARE_SITES) \
+	  --work $(SPARE_REPORTS)/spare_check_test
