@@ -18,51 +18,141 @@ all: place
 
 help:
 	@echo "make synth | floorplan | place | equivalence | bench | xcheck | model"
-	@echo "make layout | layout-checks | handoff | early | checks | ci | signoff | own-checks"
-	@echo "make eco1-layout | eco1-bench | own-checks-eco1 | handoff-1.1 | handoff-1.0"
+	@echo "make layout | layout-checks | early | checks | ci | signoff | own-checks | handoff-1.0"
+	@echo "make eco1-layout | eco1-bench | own-checks-eco1 | handoff-1.1"
 	@echo "make grade-synth | grade-place | grade-layout | grade-bench | early-1250 | own-checks-1250 | handoff-1.2"
-	@echo "make lp-synth | lp-place | lp-layout | lp-equivalence | lp-early | own-checks-lp | power-split | handoff"
+	@echo "make lp-synth | lp-place | lp-layout | lp-equivalence | lp-early | own-checks-lp | power-split | handoff-1.3"
+	@echo "make spare-place | spare-layout | spare-early | spare-floorplan-check | spare-check | own-checks-spare | handoff"
 
 include tools/tools.mk
 -include model/model.mk
 
 # SIGN-OFF
 # make signoff builds release 1.0 from the RTL to GDS, applies ECO 1 to its routed database
-# (release 1.1), builds the 1.25 GHz grade (release 1.2) and the low-power build (release 1.3)
-# from the 1.1 sources, signs off the four configurations one after the other, runs the project's
-# own checks of the targets that sign-off does not measure on the four databases, and writes the
-# hand-off views of 1.1, 1.2 and 1.3. The own checks of a database run beside the sign-off of the
-# same database, each with its log in build/.
+# (release 1.1), builds the 1.25 GHz grade (release 1.2), the low-power build (release 1.3) and
+# its layout with spare cells (release 1.4) from the 1.1 sources, signs off the five
+# configurations, runs the project's own checks of the targets that sign-off does not measure on
+# the five databases, and writes the hand-off views of 1.1 to 1.4.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
-.PHONY: signoff own-checks own-checks-eco1 own-checks-1250 own-checks-lp power-ratio early early-1250 ci-signoff ci-signoff-eco1 \
-        ci-signoff-1250
+.PHONY: signoff own-checks own-checks-eco1 own-checks-1250 own-checks-lp own-checks-spare power-ratio early early-1250 \
+        ci-signoff ci-signoff-eco1 ci-signoff-1250
 # A release run applies the release bars, under which nothing may stand open.
 SIGNOFF_FLAGS ?= --release
 
-# sign-off configuration, own-checks target
-define signoff_with_checks
-( $(MAKE) --no-print-directory $(2) > $(BUILD)/$(2).log 2>&1 ) & checks=$$!; \
-$(SIGNOFF) run $(1) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-wait $$checks || status=1; \
-echo "== $(2)"; cat $(BUILD)/$(2).log
+# RELEASE RUN
+# The steps run as one parallel make in three lanes:
+# - the builds, then the own checks and the hand-offs, one step after another
+# - the sign-offs of dcc, dcc_eco1 and dcc_lp
+# - the sign-offs of dcc_1250 and dcc_spare
+# Every step that runs make stays in the first lane. The stamps of the layouts and of the ECO copy
+# are rewritten through one fixed temporary file, so two makes that check the same stamp at once
+# can fail, or redo the ECO copy under a running sign-off.
+# Two sign-offs run at once at most. Each takes -j 8, so two already fill the 15 cores, and a
+# process of one sign-off reported a peak of 9.9 GB (the mutation step of dcc_eco1 in run R18).
+# No log gives the peak of a whole sign-off.
+RELEASE_DIR := $(BUILD)/release
+
+# configuration and its own-checks target, in the order of the summary
+RELEASE_CONFIGS := dcc:own-checks dcc_eco1:own-checks-eco1 dcc_1250:own-checks-1250 dcc_lp:own-checks-lp \
+                   dcc_spare:own-checks-spare
+RELEASE_STEPS   := build signoff-dcc own-checks signoff-dcc_eco1 own-checks-eco1 signoff-dcc_1250 own-checks-1250 \
+                   signoff-dcc_lp own-checks-lp signoff-dcc_spare own-checks-spare handoff-1.1 handoff-1.2 handoff-1.3 \
+                   handoff
+
+# A step writes its log and its exit status to build/release and always succeeds towards make, so
+# that a failed step holds up no other. The summary reads the statuses.
+# step, command
+define release_step
+start=$$(date +%s); echo "$$(date +%T) start $(1)"; \
+( $(2) ) > $(RELEASE_DIR)/$(1).log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+echo "$$status $$seconds" > $(RELEASE_DIR)/$(1).status; \
+echo "$$(date +%T) $$(if [ $$status -eq 0 ]; then echo end; else echo FAIL; fi) $(1) after $$seconds s"
+endef
+
+# The sign-off's own makes must not take this run's job slots.
+release_signoff = MAKEFLAGS= $(SIGNOFF) run $(1) -j 8 $(SIGNOFF_FLAGS)
+
+# Synthesis of every build, then the layouts. The layouts of 1.2, 1.3 and 1.4 each run in a make of
+# their own that checks the stamp of the ECO copy, so no two of them are paired. A pair keeps going
+# when one of its builds fails.
+RELEASE_BUILD = status=0; \
+  $(MAKE) --no-print-directory -k synth grade-synth lp-synth grade-rtl || status=1; \
+  $(MAKE) --no-print-directory -k layout grade-layout || status=1; \
+  $(MAKE) --no-print-directory -k eco1-layout lp-layout || status=1; \
+  $(MAKE) --no-print-directory spare-layout || status=1; \
+  exit $$status
+
+RELEASE_MAKE_STEPS := $(addprefix release-,own-checks own-checks-1250 own-checks-eco1 own-checks-lp own-checks-spare \
+                        handoff-1.1 handoff-1.2 handoff-1.3 handoff)
+
+.PHONY: release-run $(addprefix release-,$(RELEASE_STEPS))
+release-run: $(addprefix release-,$(RELEASE_STEPS))
+
+# FIRST LANE
+release-build:
+	+@$(call release_step,build,$(RELEASE_BUILD))
+
+$(RELEASE_MAKE_STEPS): release-%:
+	+@$(call release_step,$*,$(MAKE) --no-print-directory $*)
+
+release-own-checks: | release-build
+release-own-checks-1250: | release-own-checks
+release-own-checks-eco1: | release-own-checks-1250
+release-own-checks-lp: | release-own-checks-eco1
+release-own-checks-spare: | release-own-checks-lp
+
+# A hand-off reads the SPEF of its sign-off, and the later ones the views of 1.1.
+release-handoff-1.1: | release-own-checks-spare release-signoff-dcc_eco1
+release-handoff-1.2: | release-handoff-1.1 release-signoff-dcc_1250
+release-handoff-1.3: | release-handoff-1.2 release-signoff-dcc_lp
+release-handoff: | release-handoff-1.3 release-signoff-dcc_spare
+
+# SIGN-OFF LANES
+release-signoff-dcc: | release-build
+	@$(call release_step,signoff-dcc,$(call release_signoff,$(CONFIG)))
+
+release-signoff-dcc_eco1: | release-signoff-dcc
+	@$(call release_step,signoff-dcc_eco1,$(call release_signoff,$(ECO_CONFIG)))
+
+release-signoff-dcc_lp: | release-signoff-dcc_eco1
+	@$(call release_step,signoff-dcc_lp,$(call release_signoff,$(LP_CONFIG)))
+
+release-signoff-dcc_1250: | release-build
+	@$(call release_step,signoff-dcc_1250,$(call release_signoff,$(GRADE_CONFIG)))
+
+release-signoff-dcc_spare: | release-signoff-dcc_1250
+	@$(call release_step,signoff-dcc_spare,$(call release_signoff,$(SPARE_CONFIG)))
+
+# SUMMARY
+# A step that left no status did not run, and fails.
+define release_summary
+for entry in $(RELEASE_CONFIGS); do \
+  name=$${entry%%:*}; checks=$${entry#*:}; \
+  echo "== $$name"; \
+  grep -h '^SIGNOFF ' $(RELEASE_DIR)/signoff-$$name.log 2>/dev/null || echo "no SIGNOFF line in $(RELEASE_DIR)/signoff-$$name.log"; \
+  echo "== $$checks"; \
+  cat $(RELEASE_DIR)/$$checks.log 2>/dev/null || echo "no log in $(RELEASE_DIR)/$$checks.log"; \
+done; \
+echo "== steps"; failed=; \
+for step in $(RELEASE_STEPS); do \
+  status=none; seconds=-; \
+  if [ -f $(RELEASE_DIR)/$$step.status ]; then read status seconds < $(RELEASE_DIR)/$$step.status; fi; \
+  if [ "$$status" = 0 ]; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
+  if [ "$$status" = none ]; then note="did not run"; else note=$(RELEASE_DIR)/$$step.log; fi; \
+  printf '%-4s  %-17s %6s s  %s\n' $$result $$step $$seconds "$$note"; \
+done; \
+for step in $$failed; do \
+  case $$step in signoff-*|own-checks*) ;; \
+  *) if [ -f $(RELEASE_DIR)/$$step.log ]; then echo "== $$step, last lines"; tail -n 20 $(RELEASE_DIR)/$$step.log; fi ;; esac; \
+done; \
+if [ -z "$$failed" ]; then echo "signoff: all $(words $(RELEASE_STEPS)) steps passed"; \
+else echo "signoff: FAIL in$$failed"; exit 1; fi
 endef
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -j 2 synth grade-synth || status=1; \
-	$(MAKE) --no-print-directory layout || status=1; \
-	$(MAKE) --no-print-directory eco1-layout || status=1; \
-	$(MAKE) --no-print-directory grade-layout || status=1; \
-	$(MAKE) --no-print-directory lp-layout || status=1; \
-	$(call signoff_with_checks,$(CONFIG),own-checks); \
-	$(call signoff_with_checks,$(ECO_CONFIG),own-checks-eco1); \
-	$(MAKE) --no-print-directory grade-rtl || status=1; \
-	$(call signoff_with_checks,$(GRADE_CONFIG),own-checks-1250); \
-	$(call signoff_with_checks,$(LP_CONFIG),own-checks-lp); \
-	$(MAKE) --no-print-directory handoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory handoff-1.2 || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	exit $$status
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@echo "release run: logs in $(RELEASE_DIR)"
+	+@$(MAKE) --no-print-directory -j 3 release-run; $(release_summary)
 
 own-checks:
 	@status=0; \
@@ -126,6 +216,24 @@ own-checks-lp:
 	$(MAKE) lp-gate-check LP_GATE_NETLIST=$(LP_PNR)/6_final.v || status=1; \
 	$(MAKE) lp-equivalence || status=1; \
 	$(MAKE) lp-picture || status=1; \
+	exit $$status
+
+# The same checks on the layout of 1.4, which is laid out again from the 1.3 netlist with spare
+# cells, and the spare cells on its final layout. The checks of that netlist itself (its
+# constraints, pins and proof) stay in own-checks-lp.
+own-checks-spare:
+	@status=0; \
+	$(MAKE) spare-layout-checks || status=1; \
+	$(MAKE) spare-scan-sim || status=1; \
+	$(MAKE) power-ratio CONFIG=$(SPARE_CONFIG) POWER_DIR=$(BUILD)/signoff/spare || status=1; \
+	$(MAKE) spare-floorplan-check || status=1; \
+	python3 scripts/check_shift_exceptions.py --netlist $(SPARE_PNR)/6_final.v || status=1; \
+	$(MAKE) spare-check SPARE_CHECK_DEF=$(SPARE_PNR)/6_final.def || status=1; \
+	$(MAKE) spare-check-test || status=1; \
+	$(MAKE) spare-clock-depth || status=1; \
+	$(MAKE) spare-gate-check || status=1; \
+	$(MAKE) spare-map-check || status=1; \
+	$(MAKE) spare-picture || status=1; \
 	exit $$status
 
 .PHONY: layout-checks-eco1 eco-picture
