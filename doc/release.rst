@@ -20,13 +20,14 @@ only documents, run records, and report scripts with their make rules, none
 of which ``make signoff`` runs.
 
 The build's synthesis wraps the base script with clock gating
-(``tools/synth_lp.tcl``) and reads a generated copy of the constraints
-without the crossing bounds (``constraints/dcc_lp_synth.sdc``, from
-``scripts/lp_synth_sdc.py``), because with them synthesis gates no register
-of the core units (run R16). A build step puts the gates' test enables on
-scan_en (``scripts/gate_test_enable.py``). Layout and sign-off read the 1.1
+(``tools/synth_lp.tcl``), which puts 1,272 gates in front of 7,223 register
+bits, and reads a generated copy of the constraints without the crossing
+bounds (``constraints/dcc_lp_synth.sdc``, from ``scripts/lp_synth_sdc.py``),
+because with them synthesis gates no register of the core units (run R16). A
+build step puts the gates' test enables on scan_en
+(``scripts/gate_test_enable.py``). Layout and sign-off read the 1.1
 constraints, the settings are ``flow/lp.tcl`` (the pin file), and every
-other layout setting is 1.0's.
+other layout setting is 1.0's. The build's closure is in runs R16 and R17.
 
 Sign-off
 ~~~~~~~~
@@ -55,30 +56,44 @@ Targets
 The targets of the low-power build, as measured on its database by sign-off
 of dcc_lp and by its own checks in run R18.
 
-============================================ ============================ ======================================
+============================================ ============================ ================================================
 Target (specification)                       Limit                        Measured (R18, 1.3)
-============================================ ============================ ======================================
+============================================ ============================ ================================================
 Power, workload at TT                        72.6 mW                      68.813 mW (19.426 mW in cells)
 Idle standard-cell power against full load   15%                          2.5% (0.491 of 19.426 mW)
-Core clock, setup at SS with 5% OCV          888.9 ps, 25 ps uncertainty  +31.5 ps (func, SS), TNS 0
-Hold at SS and FF, both modes                8 ps uncertainty             +10.6 ps (shift, FF), +11.2 ps (func)
-Gate enables at the gate's clock (func)      no negative slack            +111.1 / +106.0 ps (SS setup / hold)
-Mismatch record latency                      10 core cycles               8 cycles (RTL check, every run)
+Core clock, setup at SS with 5% OCV          888.9 ps, 25 ps uncertainty  +31.5 ps (func, SS), TNS 0 in both modes at
+                                                                          SS, TT and FF
+Hold, both modes, gating checks included     8 ps uncertainty             +10.6 ps (shift, FF), +11.2 ps (func, FF)
+Gate enables at the gate's clock (func)      no negative slack            +111.1 / +106.0 ps (SS setup / hold),
+                                                                          +252.3 / +52.6 ps (FF), both in R17
+Mismatch record latency                      10 core cycles               8 cycles from the last pair's pop (RTL check,
+                                                                          every run)
 Throughput, sustained workload               355 bursts per 1,000 cycles  355
-core_clk insertion and skew (SS)             350 and 80 ps                303.0 to 335.3 and 32.3 ps
-Lane insertion, pin to flop (SS)             350 ps                       284.7, 235.2, 274.1 ps at most
+core_clk insertion and skew (SS)             350 and 80 ps                303.0 to 335.3 and 32.3 ps, SRAM pins and
+                                                                          gated registers included
+Lane insertion, pin to flop (SS)             350 ps                       262.1 to 284.7, 223.0 to 235.2, 257.2 to
+                                                                          274.1 ps
 Lane spread across its flops (SS)            80 ps                        22.6, 12.2, 16.9 ps
-Lane data sheet, pins outside the window     none at SS and FF            none
+Lane data sheet, pins outside the window     none at SS and FF            none (80 ps / 500 ps window), 410 setup and
+                                                                          hold figures move by more than 5 ps against
+                                                                          1.1, each split into data path and capture
+                                                                          clock in R17
 SLVT share of cells                          32%                          2.7% (1,046 of 38,562)
 Starting utilization, die area               54%, 36,640 um2 at most      51.74% (missed), 36,633 um2
-Static IR drop per rail                      3%                           2.42% VDD, 2.02% VSS (estimate)
-Signal routing layers                        M1 to M7                     M1 to M7, 0 violations
-Scan                                         16 chains, gates open        16 chains, 11,556 flops; 1,276 gates
+Static IR drop per rail                      3% (3 mW per SRAM)           2.42% (16.9 mV) VDD, 2.02% (14.1 mV) VSS
+                                                                          (estimate)
+Signal routing layers                        M1 to M7                     M1 to M7, 0 router violations, DRC and LVS
+                                                                          pass
+Scan                                         16 chains, gates open        16 chains, 11,556 flops, shift simulation
+                                                                          passes, scan_en at the test enable of all
+                                                                          1,276 gates
 Coverage, lines and branches                 90%                          100% and 100%
-Mutants, all and control                     85% and 70%                  96.7% and 90%
+Mutants, all and control                     85% and 70%                  96.7% and 90% (29 of 30, 18 of 20)
+Size                                         about 48,000 cells           32,520 synthesized, 38,562 placed
 Drop-in against 1.1                          same die, pins, pin order    0 changes; LEF SIZE, 415 pins equal
 Hand-off SPEF against sign-off               2% of total capacitance      +0.00% (57.896 pF)
-============================================ ============================ ======================================
+Liberty views against the lane data sheet    5.0 ps                       within 3.8 ps (FF hold, dq1_dmi[2])
+============================================ ============================ ================================================
 
 Lane insertion and spread are given for dq0, ca and dq1 in that order. The
 gate enable figures come from ``make lp-gate-slack`` on the layout's own
@@ -97,8 +112,9 @@ SRAMs               49.348    49.387    +0.039
 Total               76.792    68.813    -7.979
 =================== ========= ========= =========
 
-The split is ``make power-split`` on the power folders of the two sign-off
-runs, and its totals equal sign-off's. The registers' clock pins drew 14.459
+The block draws 8.0 mW less than 1.1, all of it in the standard cells. The
+split is ``make power-split`` on the power folders of the two sign-off runs,
+and its totals equal sign-off's. The registers' clock pins drew 14.459
 mW in 1.1 and 6.400 mW in 1.3.
 
 Open items and known weaknesses of 1.3
@@ -161,7 +177,8 @@ The tools are those of 1.1. The grade's settings are ``flow/grade_1250.tcl``
 (the pin file and the shift constraints); every other layout setting is
 1.0's. Its constraints are generated from the 1.0 files with the core period
 at 800 ps (``scripts/grade_sdc.py``), and its pins come from the 1.0 final
-DEF (``flow/pins.txt``, ``scripts/pin_file.py``).
+DEF (``flow/pins.txt``, ``scripts/pin_file.py``). The grade's closure is in
+runs R12 and R13.
 
 Sign-off
 ~~~~~~~~
@@ -190,30 +207,38 @@ Targets
 The targets of the grade, as measured on its database by sign-off of
 dcc_1250 and by its own checks in run R14.
 
-============================================ ============================ ====================================
+============================================ ============================ ================================================
 Target (specification)                       Limit                        Measured (R14, 1.2)
-============================================ ============================ ====================================
-Core clock, setup at SS with 5% OCV          800 ps, 25 ps uncertainty    +38.5 ps (func, SS), TNS 0
-Hold at SS and FF, both modes                8 ps uncertainty             +11.9 ps (func, FF), +13.3 ps (shift)
+============================================ ============================ ================================================
+Core clock, setup at SS with 5% OCV          800 ps, 25 ps uncertainty    +38.5 ps (func, SS), TNS 0 in both modes at
+                                                                          SS, TT and FF
+Hold at SS and FF, both modes                8 ps uncertainty             +11.9 ps (func, FF), +13.3 ps (shift, FF)
 Crossings launched from core_clk             the period at most           800 ps, reason in the constraints
-Mismatch record latency                      10 core cycles               8 cycles (RTL check, every run)
-Lane insertion, pin to flop (SS)             350 ps                       216.8, 169.6, 224.3 ps
+Mismatch record latency                      10 core cycles               8 cycles from the last pair's pop (RTL check,
+                                                                          every run)
+Lane insertion, pin to flop (SS)             350 ps                       209.7 to 216.8, 165.2 to 169.6, 215.7 to
+                                                                          224.3 ps
 Lane spread across its flops (SS)            80 ps                        7.1, 4.4, 8.7 ps
-Lane data sheet, pins outside the window     none at SS and FF            none
-core_clk insertion and skew (SS)             350 and 80 ps                312.1 and 19.1 ps
-Idle standard-cell power against full load   15%                          1.8%
+Lane data sheet, pins outside the window     none at SS and FF            none (80 ps / 500 ps window), 544 of 1,296
+                                                                          figures move by more than 5 ps against 1.1,
+                                                                          each explained in R13
+core_clk insertion and skew (SS)             350 and 80 ps                312.1 and 19.1 ps, SRAM pins included
+Idle standard-cell power against full load   15%                          1.8% (0.544 mW idle), at 0.8 ns
 SLVT share of cells                          32%                          4.1% (1,938 of 46,929)
 Starting utilization, die area               54%, 36,640 um2 at most      53.95%, 36,633 um2
-Static IR drop per rail                      3%                           2.64% VDD, 2.21% VSS (estimate)
-Signal routing layers                        M1 to M7                     M1 to M7, 0 violations
+Static IR drop per rail                      3% (3 mW per SRAM)           2.64% (18.5 mV) VDD, 2.21% VSS (estimate)
+Signal routing layers                        M1 to M7                     M1 to M7, 0 router violations, DRC and LVS
+                                                                          pass
 Throughput, sustained workload at 0.8 ns     319 bursts per 1,000 cycles  319
 Size                                         about 48,000 cells           41,706 synthesized, 46,929 placed
-Scan                                         16 chains, one domain each   16 chains, 11,556 flops
-Coverage, lines and branches                 90%                          100% and 100% (902, 359)
-Mutants, all and control                     85% and 70%                  96.7% and 90%
+Scan                                         16 chains, one domain each   16 chains, 11,556 flops, shift simulation
+                                                                          passes
+Coverage, lines and branches                 90%                          100% and 100% (902 lines, 359 branches), at
+                                                                          0.8 ns
+Mutants, all and control                     85% and 70%                  96.7% and 90% (29 of 30, 18 of 20)
 Drop-in against 1.1                          same die, pins, pin order    0 changes; LEF SIZE, 415 pins equal
 Hand-off SPEF against sign-off               2% of total capacitance      +0.00% (64.409 pF)
-============================================ ============================ ====================================
+============================================ ============================ ================================================
 
 Lane insertion and spread are given for dq0, ca and dq1 in that order.
 
@@ -267,6 +292,8 @@ carries this record changes only documents and run records.
 
 The tools are those of 1.0 (see Tools under Release 1.0), and the hand-off
 SPEF of 1.1 is written by OpenROAD 26Q2, the extractor that sign-off runs.
+Run R14 rebuilt the 1.1 database byte-identical to R11's DEF and signed it
+off again under the release bars, as did R15 and R18.
 
 ECO 1
 ~~~~~
@@ -291,6 +318,16 @@ Router violations          0; antennas: the kit has no rules, the router's
 Timing through the change  Setup +5,398.1 ps, hold +20.9 ps (router's
                            extraction), no repair needed
 ========================== ====================================================
+
+.. image:: ../runs/img/dcc_eco1_zoom_r11.png
+   :alt: ECO cells in 1.0 and 1.1, run R11
+
+.. image:: ../runs/img/dcc_route_r11.png
+   :width: 45%
+   :alt: Routed layout of release 1.1, run R11
+
+The ECO cells in the 1.0 and 1.1 layouts, and the routed 1.1 layout (run
+R11).
 
 Sign-off
 ~~~~~~~~
@@ -324,28 +361,35 @@ The targets as measured on the ECO database by sign-off of dcc_eco1 and by
 the own checks of run R11. The ECO touches no lane, clock tree or placed
 cell, and the figures that 1.0 and 1.1 share are equal.
 
-============================================ ============================ ====================================
+============================================ ============================ ================================================
 Target (specification)                       Limit                        Measured (R11, 1.1)
-============================================ ============================ ====================================
-Core clock, setup at SS with 5% OCV          888.9 ps, 25 ps uncertainty  +46.9 ps (func, SS), TNS 0
-Hold at SS and FF, both modes                8 ps uncertainty             +10.7 ps (func, FF), +12.7 ps (shift)
-Mismatch record latency                      10 core cycles               8 cycles (RTL check, every run)
+============================================ ============================ ================================================
+Core clock, setup at SS with 5% OCV          888.9 ps, 25 ps uncertainty  +46.9 ps (func, SS), TNS 0 in both modes at
+                                                                          SS, TT and FF
+Hold at SS and FF, both modes                8 ps uncertainty             +10.7 ps (func, FF), +12.7 ps (shift, FF)
+Mismatch record latency                      10 core cycles               8 cycles from the last pair's pop (RTL check,
+                                                                          every run)
 Lane insertion, pin to flop (SS)             350 ps                       210.6, 167.6, 217.4 ps
 Lane spread across its flops (SS)            80 ps                        4.1, 5.0, 6.7 ps
-Lane data sheet against 1.0                  1 ps (own bar)               0.0 ps on 1,296 figures
-core_clk insertion and skew (SS)             350 and 80 ps                312.8 and 23.0 ps
-Idle standard-cell power against full load   15%                          1.9%
+Lane data sheet against 1.0                  1 ps (own bar)               0.0 ps on all 1,296 figures
+core_clk insertion and skew (SS)             350 and 80 ps                312.8 and 23.0 ps, SRAM pins included
+Idle standard-cell power against full load   15%                          1.9% (0.514 mW idle against 27.444 mW,
+                                                                          windows of 10 us)
 SLVT share of cells                          32%                          2.9% (1,380 of 47,701)
-Starting utilization, die area               54%, 36,640 um2 at most      54.02% (1.0's placement), 36,633 um2
-Static IR drop per rail                      3%                           2.46% VDD, 2.21% VSS (estimate)
-Signal routing layers                        M1 to M7                     M1 to M7, 0 violations
+Starting utilization, die area               54%, 36,640 um2 at most      54.02% (1.0's placement, kept), 36,633 um2
+Static IR drop per rail                      3% (3 mW per SRAM)           2.46% (17.2 mV) VDD, 2.21% VSS (estimate)
+Signal routing layers                        M1 to M7                     M1 to M7, 0 router violations, DRC and LVS
+                                                                          pass
 Throughput, sustained workload               355 bursts per 1,000 cycles  355
 Size                                         about 48,000 cells           43,106 synthesized + 15 ECO, 47,701 placed
-Scan                                         16 chains, one domain each   16 chains, 11,556 flops
+Scan                                         16 chains, one domain each   16 chains, 11,556 flops, shift simulation
+                                                                          passes
 Coverage, lines and branches                 90%                          100% and 100% (902, 359)
-Mutants, all and control                     85% and 70%                  96.7% and 90%
+Mutants, all and control                     85% and 70%                  96.7% and 90% (29 of 30, 18 of 20)
+ECO 1 against the 1.0 database               no start cell moved, pins    0 moved, removed or resized, 15 cells added,
+                                             and trees kept               26 nets rerouted
 Hand-off SPEF against sign-off               2% of total capacitance      +0.00% (67.750 pF)
-============================================ ============================ ====================================
+============================================ ============================ ================================================
 
 Open items and known weaknesses of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,6 +439,11 @@ with eight 256x128 SRAMs. Its source is commit f4b3794. Run R09 built it with
 an empty folder under /var/cache, and every figure below comes from that run
 unless a row names another (runs/r09_release.rst). The commit that carries this
 record changes only documents and run records.
+
+The RTL, testbench and constraints of 1.0 stay unchanged in 1.1, 1.2 and
+1.3, and its flow reads none of the grade's or the low-power build's
+settings. ``make`` still rebuilds its database byte-identical to R09's DEF,
+and ``signoff run signoff/dcc.toml --release`` still passes on it (R18).
 
 Tools
 ~~~~~
