@@ -41,6 +41,12 @@ Total            11552
 Chain lengths change with the netlist. ``build/pnr/scan_chains.txt`` lists the flops of each
 chain in shift order and is the reference for the bench below.
 
+Release 1.4 holds two spare flip-flops in each of its 74 spare clusters (148 in all). They are
+plain DFFHQNx1 cells, not scan flops, and they are inserted after the chains are stitched, so no
+chain holds them. Their data and clock pins are tied low until a fix connects them. A fix that
+takes a spare flip-flop into the function leaves it off the chains unless the fix also restitches
+one, and the fix's own notes must then say which.
+
 Shift simulation
 ----------------
 
