@@ -128,8 +128,13 @@ layout-checks: $(PNR_DIR)/6_final.def
 
 # The hand-off view check compares the views with the data sheet, so the sheet
 # is a file of its own that the views depend on.
+# With PNR_REPORT_SPEF_DIR set, the reports read the SS and FF parasitics there, such as those of a
+# sign-off run, in place of their own extraction.
+PNR_REPORT_SPEF_DIR ?=
+export PNR_REPORT_SPEF_DIR
+
 $(PNR_REPORTS)/lane_datasheet.rst: $(PNR_DIR)/6_final.def scripts/lane_datasheet.tcl scripts/timing_session.tcl \
-  $(PNR_SDC) flow/settings.tcl
+  $(PNR_SDC) flow/settings.tcl $(if $(PNR_REPORT_SPEF_DIR),$(PNR_REPORT_SPEF_DIR)/SS.spef $(PNR_REPORT_SPEF_DIR)/FF.spef)
 	@mkdir -p $(PNR_REPORTS)
 	@rm -f $@
 	PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/lane_datasheet.tcl \
@@ -165,11 +170,24 @@ HANDOFF_RUN    = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(LAYPNR) -threads
 HANDOFF_SIGNOFF_SPEF  ?=
 HANDOFF_REFERENCE_LEF ?=
 
+# The SPEF of the open extractor, held to sign-off's. With HANDOFF_VIEWS_ON_SPEF = 1 it is written
+# before the Liberty views, which are then timed on it as the lane data sheet is on sign-off's.
+HANDOFF_VIEWS_ON_SPEF ?= 0
+
+define HANDOFF_SPEF_STEPS
+mv $(HANDOFF_DIR)/dcc.spef $(HANDOFF_DIR)/logs/views.spef
+SPEF_DEF=$(PNR_DIR)/6_final.def SPEF_OUT=$(HANDOFF_DIR)/dcc.spef $(OPENROAD) -threads $(PNR_THREADS) \
+  -no_splash -exit scripts/handoff_spef.tcl >$(HANDOFF_DIR)/logs/spef.log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/logs/spef.log; exit 1; }
+@test -f $(HANDOFF_SIGNOFF_SPEF) || { echo "hand-off: no sign-off SPEF at $(HANDOFF_SIGNOFF_SPEF) to compare with"; exit 1; }
+python3 scripts/compare_spef.py $(HANDOFF_SIGNOFF_SPEF) $(HANDOFF_DIR)/dcc.spef
+endef
+
 $(HANDOFF_DIR)/views.stamp: $(PNR_LIBRARY) flow/handoff.tcl scripts/check_views.py \
   $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_REPORTS)/lane_datasheet.rst \
   $(if $(HANDOFF_SIGNOFF_SPEF),scripts/handoff_spef.tcl scripts/compare_spef.py $(PNR_DIR)/6_final.def) pnr-force
 	@mkdir -p $(HANDOFF_DIR)
-	@{ $(LAYPNR) -version; sha256sum $(filter-out pnr-force,$^); } | sha256sum >$@.new
+	@{ $(LAYPNR) -version; echo $(HANDOFF_VIEWS_ON_SPEF); sha256sum $(filter-out pnr-force,$^); } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/views.stamp
@@ -181,14 +199,14 @@ $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/views.stamp
 	cp $(PNR_SHIFT_SDC) $(HANDOFF_DIR)/dcc_shift.sdc
 	grep -v '^set_driving_cell' $(PNR_SDC) >$(HANDOFF_DIR)/view.sdc
 	@$(call HANDOFF_RUN,abstract)
+ifeq ($(HANDOFF_VIEWS_ON_SPEF),1)
+	$(HANDOFF_SPEF_STEPS)
+	@$(foreach view,$(HANDOFF_VIEWS),$(call HANDOFF_RUN,$(view));)
+else
 	@$(foreach view,$(HANDOFF_VIEWS),$(call HANDOFF_RUN,$(view));)
 ifneq ($(HANDOFF_SIGNOFF_SPEF),)
-	mv $(HANDOFF_DIR)/dcc.spef $(HANDOFF_DIR)/logs/views.spef
-	SPEF_DEF=$(PNR_DIR)/6_final.def SPEF_OUT=$(HANDOFF_DIR)/dcc.spef $(OPENROAD) -threads $(PNR_THREADS) \
-	  -no_splash -exit scripts/handoff_spef.tcl >$(HANDOFF_DIR)/logs/spef.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/logs/spef.log; exit 1; }
-	@test -f $(HANDOFF_SIGNOFF_SPEF) || { echo "hand-off: no sign-off SPEF at $(HANDOFF_SIGNOFF_SPEF) to compare with"; exit 1; }
-	python3 scripts/compare_spef.py $(HANDOFF_SIGNOFF_SPEF) $(HANDOFF_DIR)/dcc.spef
+	$(HANDOFF_SPEF_STEPS)
+endif
 endif
 	python3 scripts/check_views.py $(HANDOFF_DIR) $(PNR_DIR)/6_final.def --datasheet $(PNR_REPORTS)/lane_datasheet.rst \
 	  $(if $(HANDOFF_REFERENCE_LEF),--reference-lef $(HANDOFF_REFERENCE_LEF))

@@ -11,11 +11,17 @@ SPARE_SETTINGS := flow/spare.tcl
 SPARE_CONFIG   := signoff/dcc_spare.toml
 SPARE_SITES    := $(SPARE_PNR)/spare_sites.txt
 
+# The reports of 1.4 (clock figures, lane data sheet, lane paths) read sign-off's parasitics, which
+# count the via resistance that the reports' own extraction leaves out. The Liberty views are timed
+# on the open extractor's SPEF, which equals sign-off's, so views and data sheet share parasitics.
+SPARE_SIGNOFF_PARASITICS := $(BUILD)/signoff/dcc_spare/parasitics
+
 # The layout rules of the base flow, on the 1.3 netlist and constraints. flow/spare.tcl reads
 # flow/lp.tcl and the pin file, and starts detailed placement from the spare stage.
 SPARE_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(SPARE_PNR) PNR_NETLIST=$(LP_SYNTH) \
   PNR_SDC=$(LP_SDC) PNR_SHIFT_SDC=$(LP_SHIFT_SDC) PNR_GRADE_SETTINGS=$(SPARE_SETTINGS) \
-  PNR_GRADE_INPUTS="$(LP_SETTINGS) $(LP_PINS)" PNR_PLACE_SOURCE=3_3_spares
+  PNR_GRADE_INPUTS="$(LP_SETTINGS) $(LP_PINS)" PNR_PLACE_SOURCE=3_3_spares \
+  PNR_REPORT_SPEF_DIR=$(SPARE_SIGNOFF_PARASITICS)
 
 .PHONY: spare-place spare-cts spare-route spare-layout spare-worst-paths spare-early spare-check \
         spare-floorplan-check spare-layout-checks spare-scan-sim spare-picture spare-map spare-map-check \
@@ -107,7 +113,7 @@ SPARE_SIGNOFF_SPEF := $(BUILD)/signoff/dcc_spare/parasitics/SS.spef
 handoff: $(ECO_HANDOFF)/views.done
 	python3 scripts/test_check_views_lef.py $(ECO_HANDOFF)/dcc.lef
 	@$(SPARE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SIGNOFF_SPEF=$(SPARE_SIGNOFF_SPEF) \
-	  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF)/dcc.lef
+	  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF)/dcc.lef HANDOFF_VIEWS_ON_SPEF=1
 	python3 scripts/test_check_views_lanes.py $(BUILD)/handoff $(SPARE_PNR)/6_final.def $(SPARE_REPORTS)/lane_datasheet.rst
 
 # LANE MOVES
@@ -116,7 +122,7 @@ handoff: $(ECO_HANDOFF)/views.done
 SPARE_LANE_PATHS := $(SPARE_REPORTS)/lane_paths.tsv
 
 $(SPARE_LANE_PATHS): $(SPARE_PNR)/6_final.def $(SPARE_REPORTS)/lane_datasheet.rst scripts/lane_path_delays.tcl
-	PNR_DIR=$(SPARE_PNR) PNR_REPORT_DEF=$< LANE_PATHS_TSV=$@ $(OPENROAD) -no_splash -exit scripts/lane_path_delays.tcl \
+	PNR_DIR=$(SPARE_PNR) PNR_REPORT_DEF=$< PNR_REPORT_SPEF_DIR=$(SPARE_SIGNOFF_PARASITICS) LANE_PATHS_TSV=$@ $(OPENROAD) -no_splash -exit scripts/lane_path_delays.tcl \
 	  > $(SPARE_REPORTS)/lane_paths.log 2>&1 || { tail -5 $(SPARE_REPORTS)/lane_paths.log; exit 1; }
 
 .PHONY: spare-lane-moves
@@ -132,3 +138,9 @@ spare-lane-moves: $(ECO_REPORTS)/lane_paths.tsv $(LP_PNR)/reports/lane_paths.tsv
 spare-check-test: $(SPARE_PNR)/6_final.def
 	python3 scripts/test_check_spares.py --def $< --settings $(SPARE_SETTINGS) --sites $(SPARE_SITES) \
 	  --work $(SPARE_REPORTS)/spare_check_test
+
+# The clock gating checks at the gate enables by corner, as for 1.3.
+.PHONY: spare-gate-slack
+spare-gate-slack: $(SPARE_PNR)/6_final.def
+	PNR_DIR=$(SPARE_PNR) PNR_REPORT_DEF=$< PNR_REPORT_SPEF_DIR=$(SPARE_SIGNOFF_PARASITICS) $(OPENROAD) -no_splash \
+	  -exit scripts/gate_enable_slack.tcl
