@@ -99,7 +99,8 @@ release-own-checks: | release-build
 release-own-checks-1250: | release-own-checks
 release-own-checks-eco1: | release-own-checks-1250
 release-own-checks-lp: | release-own-checks-eco1
-release-own-checks-spare: | release-own-checks-lp
+# The reports of 1.4 read the parasitics of its sign-off.
+release-own-checks-spare: | release-own-checks-lp release-signoff-dcc_spare
 
 # A hand-off reads the SPEF of its sign-off, and the later ones the views of 1.1.
 release-handoff-1.1: | release-own-checks-spare release-signoff-dcc_eco1

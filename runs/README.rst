@@ -221,3 +221,23 @@ Records:
   checkout
 - ``lane_moves_1_3.rst``: every lane figure of 1.3 that moves by more than
   5 ps against 1.1, split into data path and capture clock (generated)
+   * - R19
+     - bde5d8b
+     - tree trials on the 1.3 placement: root buffer behind every gate,
+       capture registers balanced against gated FIFO words; rules of 1.4
+     - tree stage only
+     - n/a
+     - -83 to -174 before repair (lanes)
+     - n/a
+     - n/a
+     - n/a
+   * - R20
+     - c4bf4db (record in the release commit of 1.4)
+     - release 1.4: spare stage (74 clusters), direct gates, lane trees
+       first; sign-off without a record row (every other check passed)
+     - +39.0
+     - 0
+     - +11.3 (shift, FF)
+     - 39 tracks at global route
+     - 0 (router), 0 (deck)
+     - 7,275

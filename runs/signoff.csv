@@ -71,3 +71,21 @@ dcc_lp,setup_slack_ns,0.031467
 dcc_lp,synth_cells,32520
 dcc_lp,timed_endpoints,51532
 dcc_lp,wire_length_um,389260
+dcc_spare,bench_bursts_per_kcycle,355
+dcc_spare,bench_idle_end_ns,10925
+dcc_spare,bench_idle_start_ns,925
+dcc_spare,bench_workload_end_ns,10725
+dcc_spare,bench_workload_start_ns,725
+dcc_spare,cell_area_um2,7274.88
+dcc_spare,core_area_um2,34670.8
+dcc_spare,die_area_um2,36633.4
+dcc_spare,excepted_endpoints,9554
+dcc_spare,exceptions,35
+dcc_spare,hold_slack_ns,0.011333
+dcc_spare,max_delays_ns,2.1389
+dcc_spare,period_ns,0.8889
+dcc_spare,power_mw,68.4571
+dcc_spare,setup_slack_ns,0.038951
+dcc_spare,synth_cells,32520
+dcc_spare,timed_endpoints,51532
+dcc_spare,wire_length_um,382322

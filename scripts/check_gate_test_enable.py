@@ -35,8 +35,11 @@ def main():
             continue
         pins = {pin: net.strip() for pin, net in PIN.findall(body)}
         if BUFFERS.match(cell):
-            if "A" not in pins or "Y" not in pins:
-                fail(f"buffer {name} ({cell}) has no A and Y pins")
+            # A buffer with an open output, such as an unused spare cell, is on no path.
+            if "Y" not in pins:
+                continue
+            if "A" not in pins:
+                fail(f"buffer {name} ({cell}) has no A pin")
             driver_of[pins["Y"]] = (pins["A"], cell.startswith("INV"))
         elif GATE.match(cell):
             gates.append((name, pins.get("SE")))

@@ -25,7 +25,15 @@ if {[info exists ::env(PNR_REPORT_CORNER)]} {
     incr clocked [llength [all_registers -rise_clock $clock -edge_triggered -clock_pins]]
   }
   set registers [llength [all_registers -edge_triggered -clock_pins]]
-  puts "ROW registers [expr {$registers - $clocked}] $registers"
+
+  # Spare flip-flops keep their clock pin tied low until a fix connects them.
+  set spares 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]] && ![llength [get_property $pin clocks]]} {
+      incr spares
+    }
+  }
+  puts "ROW registers [expr {$registers - $clocked - $spares}] $registers $spares"
 
   foreach clock $measured_clocks {
     set arrivals {}
@@ -65,10 +73,13 @@ foreach row $rows {
   set corner [lindex $row 0]
   switch [lindex $row 1] {
     registers {
-      lassign $row corner kind unclocked total
+      lassign $row corner kind unclocked total spares
       if {$unclocked != 0} {
         lappend lines "$corner: $unclocked of $total registers have no rising clock edge"
         incr failures
+      }
+      if {$spares != 0} {
+        lappend lines "$corner: $spares spare flip-flops with their clock tied low"
       }
     }
     clock {

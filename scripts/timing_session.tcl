@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # INPUTS
 # PNR_REPORT_DEF names the layout, by default the final one. Where
-# PNR_REPORT_SPEF_DIR holds CORNER.spef, such as the parasitics folder of a
+# PNR_REPORT_SPEF_DIR holds SS.spef and FF.spef, such as the parasitics folder of a
 # sign-off run, those files are read. Otherwise the layout is extracted once
 # and the file is kept beside the reports.
 set report_dir [file join $build_dir reports]
@@ -72,8 +72,11 @@ proc load_corner {corner} {
   set_propagated_clock [all_clocks]
 
   # PARASITICS
-  set spef [file join $::report_spef_dir $corner.spef]
-  if {$::report_spef_dir eq "" || ![file exists $spef]} {
+  set spef [file join $::report_spef_dir $suffix.spef]
+  if {$::report_spef_dir ne "" && ![file exists $spef]} {
+    error "no parasitics $spef"
+  }
+  if {$::report_spef_dir eq ""} {
     file mkdir $::report_dir
     set spef [file join $::report_dir [file rootname [file tail $::report_def]].spef]
     if {![file exists $spef] || [file mtime $spef] < [file mtime $::report_def]} {
