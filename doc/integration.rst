@@ -15,6 +15,45 @@ estimate. Release 1.1 changed the block by a functional ECO on the routed 1.0
 database (see Release 1.1 below), which keeps every pin, lane path and clock
 tree, so the 1.0 figures of those stand for 1.1 too.
 
+Release 1.4
+-----------
+
+Release 1.4 is the base for tape-out of the low-power build: the netlist of
+1.3, unchanged, laid out again with 74 clusters of spare cells for later
+metal-only fixes. Nothing changes at the pins. The die, the ports, every
+pin's shape, layer and place and the pin order are those of the released
+layout (sign-off's frozen check against the 1.0 final DEF, and the view
+check against the 1.1 abstract). The function, the registers, the
+constraints and the scan protocol are those of 1.1 and 1.3.
+
+What changes for the integrator:
+
+* take the 1.4 views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF,
+  and the SDC of both modes) from ``make handoff`` into ``build/handoff``.
+  The 1.3 views moved to ``make handoff-1.3`` (``build/handoff_1.3``). The
+  LEF equals 1.1's in size and in every pin, so a floorplan built for 1.1
+  holds;
+* budget 68.457 mW on the workload at TT (1.3: 68.813 mW). The clock
+  network draws 0.30 mW less, because 1,261 of the 1,276 clock gates now
+  drive their registers without a buffer. The spares leak 70 nW at TT;
+* read the 1.4 lane data sheet (doc/lane_datasheet_1_4.rst). The capture
+  registers sit at the top of the lane trees, so the capture clock comes 87
+  ps earlier than in 1.3 on dq0 at SS, and the worst setup a pin asks of
+  the PHY at SS falls from 147.8 to 85.5 ps (dq0), 107.0 to 68.1 ps (ca) and
+  153.8 to 91.2 ps (dq1). The worst hold rises by up to 9 ps, to 46.1 ps at
+  most, and 4 to 6 ps of that is the via resistance that the 1.4 sheet
+  counts and the older sheets leave out (the same layout reads 38.6 ps of
+  hold at dq0 on the reports' own extraction, against 44.0 ps). Every pin stays inside the 80 ps / 500 ps window at SS and FF. The
+  sheet and the Liberty views of 1.4 are timed on sign-off's extraction and
+  agree within 0.1 ps;
+* keep the spare map (doc/spare_map.rst) with the views. It gives each
+  cluster's place and content and the clusters within reach of each unit,
+  for the owner of a later metal-only fix. The spare cells have no function:
+  their inputs are tied low through one tie cell per cluster and their
+  outputs are open, so they add no port, arc or constraint.
+
+The figures are those of run R20 (runs/r20_spare_first.rst).
+
 Release 1.3
 -----------
 
@@ -366,6 +405,13 @@ Release 1.3 (run R18)     Standard cells  SRAMs          Total
 ========================= =============== ============== =================
 Full load (workload run)  19.426 mW       49.387 mW      68.813 mW
 Idle (bus in power-down)  0.491 mW        25.031 mW      25.522 mW
+========================= =============== ============== =================
+
+========================= =============== ============== =================
+Release 1.4 (run R20)     Standard cells  SRAMs          Total
+========================= =============== ============== =================
+Full load (workload run)  19.071 mW       49.387 mW      68.457 mW
+Idle (bus in power-down)  0.434 mW        25.031 mW      25.465 mW
 ========================= =============== ============== =================
 
 The figures are sign-off's power check on the routed netlist at TT with the

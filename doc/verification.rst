@@ -553,3 +553,30 @@ SCAN_NETLIST=...``). The gate check fails on a copy with one gate's test
 enable on another net.
 
 No bench item fails on the build, so it has no tb/pending rows.
+
+Release 1.4: the same netlist with spare cells
+----------------------------------------------
+
+Release 1.4 lays out the 1.3 netlist again, so its bench, coverage and
+mutants are those of 1.1 and 1.3, and the placed netlist's proof in CI is
+the 1.3 one (``make lp-equivalence``). What is new is in the layout: 74
+clusters of spare cells, each input tied low through the cluster's tie
+cell and each output open, and new clock trees. In run R20:
+
+- sign-off's equivalence check proves the final netlist, spares included,
+  against the 1.1 sources, its gate-level runs pass, and the fault with one
+  more record stage fails the bench
+- the scan shift simulation passes on all 16 chains (the 148 spare
+  flip-flops are on none), and scan_en reaches the test enable of all 1,276
+  gates (``make spare-gate-check``)
+- the spare check (``make spare-check``) finds exactly the planned 1,110
+  cells, each within 5 um of its cluster's site, every input on its
+  cluster's tie net, every output open, six clusters inside the three lane
+  fences and every one of the 11,648 registers within 18 um of a whole
+  cluster (worst 16.8 um)
+
+The spare check is seen to fail on bad copies of the final layout (``make
+spare-check-test``): one cluster removed, one spare moved 20 um, one spare
+output put on a signal net, one register moved out of reach, and one
+cluster left out of the sites file each fail their own item, and a settings
+line that can't be read ends the check with exit 2.

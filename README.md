@@ -7,37 +7,41 @@ writes held in eight 256x128 SRAMs, and sends mismatch, ECC and timing-violation
 buffer. It is one flat hardened level, `dcc`, in ASAP7 on a 204.336 x 179.28 um die, with a 1.125 GHz core
 clock (1.25 GHz in release 1.2), 800 MHz lane clocks and a 100 MHz APB clock.
 
-![Routed layout of release 1.3, run R16, the same database that R18 rebuilt](runs/img/dcc_route_r16.png)
+![Routed layout of release 1.4, run R20](runs/img/dcc_route_r20.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3, the low-power build of 1.1, was signed off in run R18 with no check open (no `signoff/pending`
-list). The starting utilization is missed by design, since gating removes the gated registers' hold
-multiplexers and the outline is 1.1's.
+Release 1.4 is the tape-out base of the low-power build: the 1.3 netlist laid out again with 74 clusters
+of spare cells for metal-only fixes (doc/spare_map.rst), and with clock gates that drive their registers
+directly and lane capture registers at the top of their trees. It keeps 1.1's die, pins and pin order.
+It passed every check of sign-off in run R20 but the record row, which that run wrote. The starting
+utilization is still missed, as in 1.3.
 
-| Target (specification) | Limit | Measured (release 1.3) | Run |
+| Target (specification) | Limit | Measured (release 1.4) | Run |
 |---|---|---|---|
-| Power, workload at TT | 72.6 mW | 68.81 mW (19.43 mW cells, 49.39 mW SRAMs; 1.1: 76.79 and 27.44 mW) | R18 (1.1: R11) |
-| Idle standard-cell power against full load | 15% | 2.5% (0.491 mW idle against 19.426 mW) | R18 |
-| Core clock, setup at SS with 5% OCV | 888.9 ps, 25 ps uncertainty | +31.5 ps (func, SS); TNS 0 in both modes at SS, TT and FF | R18 |
-| Hold at SS and FF, both modes, gating checks included | 8 ps uncertainty | +10.6 ps worst (shift, FF); +11.2 ps in func at FF | R18 |
-| Clock gate enables, at the gate's own clock (func) | no negative slack | setup +111.1 ps, hold +106.0 ps at SS; +252.3 and +52.6 ps at FF | R17 |
-| Mismatch record latency, without backpressure | 10 core cycles | 8 cycles from the last pair's pop, held by an RTL check in every run | R18 |
-| Throughput, sustained workload | 355 bursts per 1,000 core cycles | 355 | R18 |
-| core_clk insertion / skew, SRAM pins and gated registers included (SS) | 350 / 80 ps | 303.0 to 335.3 / 32.3 ps | R18 |
-| Lane insertion, pin to flop (SS) | 350 ps | dq0 262.1 to 284.7, ca 223.0 to 235.2, dq1 257.2 to 274.1 ps | R18 |
-| Lane spread across its flops (SS) | 80 ps | dq0 22.6, ca 12.2, dq1 16.9 ps | R18 |
-| Lane data sheet, pins outside the 80 ps / 500 ps window | none, SS and FF | none; 410 setup and hold figures move by more than 5 ps against 1.1, each split into data path and capture clock ([runs/lane_moves_1_3.rst](runs/lane_moves_1_3.rst)) | R18 (split: R17) |
-| SLVT share of cells | 32% | 2.7% (1,046 of 38,562) | R18 |
-| Starting utilization, same die | 54%, die at most 36,640 um2 | **51.74%, missed** (see above); die 36,633 um2 | R18 |
-| Static IR drop per rail, 3 mW per SRAM | 3% | 2.42% (16.9 mV) on VDD, 2.02% (14.1 mV) on VSS; estimate | R18 |
-| Signal routing layers | M1 to M7 | M1 to M7, 0 router violations, DRC and LVS pass | R18 |
-| Scan | 16 chains, gates opened by `scan_en` | 16 chains, 11,556 flops, shift simulation passes; `scan_en` reaches the test enable of all 1,276 gates | R18 |
-| Testbench quality | 90% lines and branches; mutants 85% / 70% | 100% / 100%; 29 of 30 and 18 of 20 | R18 |
-| Size | about 48,000 cells planned | 32,520 synthesized, 38,562 placed | R18 |
-| Drop-in against 1.1 | same die, ports, pins, pin order | frozen: 0 changes; LEF SIZE and 415 pins equal to 1.1's | R18 |
-| Hand-off SPEF against sign-off's | 2% of total capacitance | +0.00% (57.896 pF) | R18 |
-| Liberty views against the lane data sheet | 5.0 ps | within 3.8 ps (FF hold, dq1_dmi[2]) | R18 |
+| Power, workload at TT | 72.6 mW, and 1.3's 68.813 mW plus the spares' 0.00007 mW | 68.457 mW (19.07 mW cells, 49.39 mW SRAMs) | R20 |
+| Idle standard-cell power against full load | 15% | 2.3% (0.434 mW idle against 19.071 mW) | R20 |
+| Core clock, setup at SS with 5% OCV | 888.9 ps, 25 ps uncertainty | +39.0 ps (func, SS); TNS 0 in both modes at SS, TT and FF | R20 |
+| Hold at SS and FF, both modes, gating checks included | 8 ps uncertainty | +11.3 ps worst (shift, FF); +11.9 ps in func at FF | R20 |
+| Clock gate enables, at the gate's own clock (func) | no negative slack | setup +110.4 ps, hold +108.7 ps at SS; +266.3 and +51.0 ps at FF | R20 |
+| Mismatch record latency, without backpressure | 10 core cycles | 8 cycles, held by an RTL check in every run | R20 |
+| Throughput, sustained workload | 355 bursts per 1,000 core cycles | 355 | R20 |
+| core_clk insertion / skew, SRAM pins and gated registers included (SS) | 350 / 80 ps | 297.5 to 331.7 / 34.2 ps | R20 |
+| Lane insertion, pin to flop (SS) | 350 ps | dq0 175.6 to 231.3, ca 144.8 to 190.4, dq1 173.6 to 229.9 ps | R20 |
+| Lane spread across its flops (SS) | 80 ps | dq0 55.7, ca 45.6, dq1 56.3 ps | R20 |
+| Lane data sheet, pins outside the 80 ps / 500 ps window | none, SS and FF | none; worst SS setup 85.5 / 68.1 / 91.2 ps (1.3: 147.8 / 107.0 / 153.8) | R20 |
+| SLVT share of cells | 32% | 2.5% (961 of 38,310) | R20 |
+| Starting utilization, same die | 54%, die at most 36,640 um2 | **51.74%, missed**; the spares add 0.39 points (52.33% to 52.73% across the spare stage); die 36,633 um2 | R20 |
+| Static IR drop per rail, 3 mW per SRAM | 3% | 2.42% on VDD, 2.01% on VSS; estimate | R20 |
+| Signal routing layers | M1 to M7 | M1 to M7, 0 router violations, DRC and LVS pass | R20 |
+| Scan | 16 chains, gates opened by `scan_en` | 16 chains, 11,556 flops, shift simulation passes; `scan_en` reaches all 1,276 gates; spare flip-flops off the chains | R20 |
+| Spare cells | every register within the plan's 18 um of a whole cluster | 74 clusters, 1,110 cells, 135.9 um2; worst register 16.8 um | R20 |
+| Clock buffers behind the gates | a gate drives its registers where load and spread allow | 1,261 of 1,276 gates drive them directly; 496 core clock buffers (1.3: 1,281) | R20 |
+| Lane capture depth | the shallowest level of the tree | 2 buffers on DQ, 4 on CA (1.1: 3 and 5; 1.3: 4 and 7) | R20 |
+| Testbench quality | 90% lines and branches; mutants 85% / 70% | 100% / 100%; 29 of 30 and 18 of 20 | R20 |
+| Drop-in against 1.1 | same die, ports, pins, pin order | frozen: 0 changes; LEF SIZE and 415 pins equal to 1.1's | R20 |
+| Hand-off SPEF against sign-off's | 2% of total capacitance | +0.00% (56.956 pF) | R20 |
+| Liberty views against the lane data sheet | 5.0 ps | within 0.1 ps | R20 |
 
 ## Releases
 
@@ -60,19 +64,25 @@ multiplexers and the outline is 1.1's.
 - Power, IR drop and the timing through the SRAMs rest on a typical-only SRAM view and are estimates.
 - The 1.0 flow places its pins itself. 1.1 keeps them, and a pin file written from the 1.0 layout fixes
   them for the grade (1.2).
-- The Liberty views are timed by the layout tool on its own extraction, slightly pessimistic against
-  sign-off. On 1.2 they ask up to 4.6 ps more FF hold than the data sheet at eight dq0 pins, so the view
-  check's bound is 5.0 ps (it was 4.0). The hand-off SPEF of 1.1 and 1.2 is sign-off's extraction.
+- The Liberty views of 1.0 to 1.3 are timed by the layout tool on its own extraction, and their lane data
+  sheets on the reports' own extraction, which leaves out the via resistance. On 1.2 the views ask up to
+  4.6 ps more FF hold than the data sheet, so the view check's bound is 5.0 ps (it was 4.0). 1.4 times its
+  views and its data sheet on the extraction of sign-off (within 0.1 ps of each other); the older releases
+  keep theirs.
 - The grade's lane windows moved against 1.1 (up to 28 ps at a pin), and the cause of the widened windows
   was read from the delay cells, not measured pin by pin. The grade was signed off at 0.8 ns only, and its
   worst paths (the u_regs counter chains and the u_table conflict flags, +38.5 ps) bound any faster grade
   to a change of the RTL.
-- Release 1.3 starts at 51.74% utilization. Its synthesis reads a generated copy of the constraints
-  without the crossing bounds, because with them no core register is gated.
-- The tree builder puts a buffer behind almost every one of 1.3's 1,272 gates (1,281 core clock buffers
-  against 319 in 1.0), though gates of five to eight flops need none. Threshold and sizing recovery were
-  not run on 1.3. Clocking each SRAM pair only when it is accessed and holding the 256-bit compare's
-  operands still need an RTL change, and are left for a later release of the RTL.
+- Releases 1.3 and 1.4 start at 51.74% utilization. Their synthesis reads a generated copy of the
+  constraints without the crossing bounds, because with them no core register is gated.
+- 1.3 keeps a buffer behind almost every one of its 1,272 gates (1,281 core clock buffers against 319 in
+  1.0); 1.4 drives the registers from 1,261 of the gates directly (496 core clock buffers). Its lanes
+  spread over 46 to 56 ps at SS (1.3: 12 to 23 ps), since the gated FIFO words now come a gate delay after
+  the capture registers. Threshold and sizing recovery were not run on 1.3 or 1.4. Clocking each SRAM pair
+  only when it is accessed and holding the 256-bit compare's operands still need an RTL change, and are
+  left for a later release of the RTL.
+- The spare cells of 1.4 are placed for a reach derived from one gate delay at SS. No fix has been tried
+  on them, so their reach and mix are not yet tested by a real metal-only ECO.
 - The block is one level with no hardened block inside, so it has no hierarchy of its own to time flat.
   Its timing inside a top has not been run.
 
@@ -86,18 +96,19 @@ a link to a cache folder, and every stage reruns when the content of its inputs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, 19 steps (`scripts/ci.sh`) in about 30 minutes, ending with `N passed, N failed` |
+| `make ci` | the test command of CI, 23 steps in two lanes (`scripts/ci.sh`) in about 30 minutes, ending with `N passed, N failed` |
 | `make bench`, `make bench-random` | every testbench run on the RTL, and again from random starts |
-| `make layout`, `make eco1-layout`, `make grade-layout`, `make lp-layout` | layout of 1.0, 1.1, 1.2 and 1.3 with their synthesis, into `build/pnr/`, `build/eco1/`, `build/g1250/` and `build/lp/` |
-| `make own-checks` (`-eco1`, `-1250`, `-lp`) | the project's own checks on the 1.0, 1.1, 1.2 and 1.3 databases |
-| `make handoff` (`-1.2`, `-1.1`, `-1.0`) | the hand-off views of 1.3, 1.2, 1.1 and 1.0 |
+| `make layout`, `make eco1-layout`, `make grade-layout`, `make lp-layout`, `make spare-layout` | layout of 1.0, 1.1, 1.2, 1.3 and 1.4 with their synthesis, into `build/pnr/`, `build/eco1/`, `build/g1250/`, `build/lp/` and `build/spare/` |
+| `make own-checks` (`-eco1`, `-1250`, `-lp`, `-spare`) | the project's own checks on the 1.0, 1.1, 1.2, 1.3 and 1.4 databases |
+| `make handoff` (`-1.3`, `-1.2`, `-1.1`, `-1.0`) | the hand-off views of 1.4, 1.3, 1.2, 1.1 and 1.0 |
+| `make spare-map` | the spare map of 1.4 (doc/spare_map.rst) from its final layout |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
-| `make signoff` | the whole build of 1.0 to 1.3, the four sign-offs under the release bars, the own checks and the views |
+| `make signoff` | the whole build of 1.0 to 1.4, the five sign-offs under the release bars (two side by side), the own checks and the views, with logs in `build/release/` |
 
 ## Documents
 
 - Design: PORTICO-DCC plan ([doc/plan.rst](doc/plan.rst)), PORTICO-DCC interface ([doc/interface.rst](doc/interface.rst)) and PORTICO-DCC design review ([doc/design_review.rst](doc/design_review.rst))
-- Integration: PORTICO-DCC integration notes ([doc/integration.rst](doc/integration.rst)), Pin order ([doc/pins.rst](doc/pins.rst)) and the Lane timing data sheets of 1.0 and 1.1 ([doc/lane_datasheet.rst](doc/lane_datasheet.rst)), 1.2 ([doc/lane_datasheet_1_2.rst](doc/lane_datasheet_1_2.rst)) and 1.3 ([doc/lane_datasheet_1_3.rst](doc/lane_datasheet_1_3.rst))
+- Integration: PORTICO-DCC integration notes ([doc/integration.rst](doc/integration.rst)), Pin order ([doc/pins.rst](doc/pins.rst)) and the Lane timing data sheets of 1.0 and 1.1 ([doc/lane_datasheet.rst](doc/lane_datasheet.rst)), 1.2 ([doc/lane_datasheet_1_2.rst](doc/lane_datasheet_1_2.rst)) 1.3 ([doc/lane_datasheet_1_3.rst](doc/lane_datasheet_1_3.rst)) and 1.4 ([doc/lane_datasheet_1_4.rst](doc/lane_datasheet_1_4.rst)), and the Spare map of release 1.4 ([doc/spare_map.rst](doc/spare_map.rst))
 - Verification: PORTICO-DCC verification ([doc/verification.rst](doc/verification.rst)), PORTICO-DCC scan and power notes ([doc/dft_power.rst](doc/dft_power.rst)) and Protocol models ([doc/protocol_models.rst](doc/protocol_models.rst))
 - Releases: PORTICO-DCC releases ([doc/release.rst](doc/release.rst)), ECO 1: APB decode error ([eco/README.rst](eco/README.rst)) and Runs, the run table and records ([runs/README.rst](runs/README.rst))
 - Tools: Tools ([tools/README.rst](tools/README.rst)), the build machine's tools, their versions and which tool runs each step
