@@ -144,3 +144,29 @@ spare-check-test: $(SPARE_PNR)/6_final.def
 spare-gate-slack: $(SPARE_PNR)/6_final.def
 	PNR_DIR=$(SPARE_PNR) PNR_REPORT_DEF=$< PNR_REPORT_SPEF_DIR=$(SPARE_SIGNOFF_PARASITICS) $(OPENROAD) -no_splash \
 	  -exit scripts/gate_enable_slack.tcl
+
+# LANE MOVES ON LIKE PARASITICS
+# The data sheets of 1.1 and 1.3 were measured on the reports' own extraction, which leaves out
+# the via resistance. For moves between like parasitics 1.4 is measured that way too, and the
+# move from that to its sheet on sign-off's parasitics is the extraction's own part.
+SPARE_OWN := $(SPARE_DIR)/own_extraction
+
+$(SPARE_OWN)/reports/lane_datasheet.rst: $(SPARE_PNR)/6_final.def scripts/lane_datasheet.tcl scripts/timing_session.tcl
+	@mkdir -p $(@D)
+	PNR_DIR=$(SPARE_OWN) PNR_REPORT_DEF=$< PNR_REPORT_SPEF_DIR= $(OPENROAD) -no_splash -exit scripts/lane_datasheet.tcl \
+	  > $(@D)/lane_datasheet.log 2>&1 || { tail -5 $(@D)/lane_datasheet.log; exit 1; }
+
+$(SPARE_OWN)/reports/lane_paths.tsv: $(SPARE_OWN)/reports/lane_datasheet.rst scripts/lane_path_delays.tcl
+	PNR_DIR=$(SPARE_OWN) PNR_REPORT_DEF=$(SPARE_PNR)/6_final.def PNR_REPORT_SPEF_DIR= LANE_PATHS_TSV=$@ \
+	  $(OPENROAD) -no_splash -exit scripts/lane_path_delays.tcl > $(@D)/lane_paths.log 2>&1 \
+	  || { tail -5 $(@D)/lane_paths.log; exit 1; }
+
+.PHONY: spare-lane-moves-own
+spare-lane-moves-own: $(ECO_REPORTS)/lane_paths.tsv $(LP_PNR)/reports/lane_paths.tsv $(SPARE_OWN)/reports/lane_paths.tsv \
+  $(SPARE_LANE_PATHS)
+	python3 scripts/lane_path_moves.py $(ECO_REPORTS)/lane_paths.tsv $(SPARE_OWN)/reports/lane_paths.tsv \
+	  --report $(SPARE_OWN)/reports/lane_moves_1_1.rst
+	python3 scripts/lane_path_moves.py $(LP_PNR)/reports/lane_paths.tsv $(SPARE_OWN)/reports/lane_paths.tsv \
+	  --report $(SPARE_OWN)/reports/lane_moves_1_3.rst
+	python3 scripts/lane_path_moves.py $(SPARE_OWN)/reports/lane_paths.tsv $(SPARE_LANE_PATHS) \
+	  --report $(SPARE_OWN)/reports/lane_moves_extraction.rst
