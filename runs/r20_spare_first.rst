@@ -70,6 +70,64 @@ parasitics. The lanes now spread over 46 to 56 ps (limit 80 ps), because the
 gated FIFO words come a gate delay after the capture registers. The capture
 clock is 30 ps earlier than in 1.1 and 87 ps earlier than in 1.3 on dq0.
 
+Lane capture clock, buffer by buffer
+------------------------------------
+
+``CLOCK_DEPTH_TRACE=1`` of scripts/clock_depth.tcl lists the clock path of
+the first capture register of each lane, from the register back to the
+clock pin. CA in the three releases (R18's 1.1 and 1.3 databases, R20's):
+
+.. code-block:: text
+
+   1.1  capture_ca_q[0] <- BUFx12 leaf (9 sinks) <- BUFx12 (1) <- BUFx12 (3) <- BUFx4 (1) <- BUFx12 root (2) <- ca_clk
+   1.3  capture_ca_q[0] <- BUFx8 leaf (6 sinks) <- BUFx4 (5) <- BUFx8 (1) <- BUFx8 (1) <- BUFx4 (1) <- BUFx4 (1)
+                        <- BUFx12 root (2) <- ca_clk
+   1.4  capture_ca_q[0] <- BUFx4 leaf (10 sinks) <- BUFx4 (1) <- BUFx4 (2) <- BUFx12 root (3) <- ca_clk
+
+In 1.3 four of the buffers drive one sink each: they are delay that the tree
+builder put in to meet the gated branch, whose root gate, its tree and the
+BUFx12 behind each inferred gate came later. DQ0 shows the same in one level
+(1.1: root gate, three BUFx12; 1.3: root gate, BUFx12, BUFx12, a BUFx4 with
+one sink and a BUFx4 leaf). In 1.4 the dq0 capture registers hang on the
+root gate's BUFx24 and one BUFx12f leaf, and CA keeps two buffers with one
+sink, the least that its pin tree needed against the root gate's branch.
+
+Lane moves
+----------
+
+scripts/lane_path_delays.tcl and lane_path_moves.py (``make
+spare-lane-moves``) split every move of more than 5 ps of the 1.4 data sheet
+against 1.1's and 1.3's into data path, capture clock and library parts:
+runs/lane_moves_1_4_vs_1_1.rst (570 moves) and runs/lane_moves_1_4_vs_1_3.rst
+(589 moves). Each matches the moves that the data sheet comparison lists.
+Means over the lane pins at SS against 1.3:
+
+==== ===== ============== ============== ============== ==============
+Lane Check Clock arrival  Data delay     Requirement    Moved pins
+           1.3 / 1.4      1.3 / 1.4      1.3 / 1.4
+==== ===== ============== ============== ============== ==============
+dq0  setup 186.5 / 113.9  268.8 / 132.3  139.8 / 79.7   72
+dq0  hold  220.8 / 135.8  184.7 / 89.6   30.0 / 39.8    68
+ca   setup 169.7 / 97.7   211.2 / 96.0   104.5 / 59.8   15
+ca   hold  192.7 / 111.9  142.0 / 74.1   42.4 / 37.6    6
+dq1  setup 181.8 / 112.8  268.3 / 132.6  144.3 / 81.9   72
+dq1  hold  216.9 / 134.8  184.8 / 90.5   25.9 / 37.1    66
+==== ===== ============== ============== ============== ==============
+
+The capture clock comes 72 to 85 ps earlier, and hold repair put about
+100 ps less delay on the data paths, which takes 60 ps off every DQ setup
+requirement. dq0_data[0] reaches its register through three HB3 delay cells
+and its port buffer in 1.3, two HB3 in 1.1, and one HB4 in 1.4.
+Hold requirements rise by about 10 ps on DQ, since the repair keeps the
+margin that it aims at and no more.
+
+The 1.4 sheet is on sign-off's parasitics and the older sheets on the
+reports' own extraction. ``make spare-lane-moves-own`` measures 1.4 on the
+reports' own extraction too: against 1.1 and 1.3 the moves keep their
+sizes within a few ps (467 and 461 moves), and the extraction itself moves
+168 hold figures by 5.0 to 5.5 ps, every one of them in the clock part: the
+via resistance on the capture clock path (runs/lane_moves_1_4_extraction.rst).
+
 Power
 -----
 

@@ -50,8 +50,41 @@ proc walk_back {iterm} {
 # A capture register takes a lane data pin through buffers and delay cells
 # alone. Its clock depth counts the buffers from the lane's root gate, through
 # any clock gate in between.
+# With CLOCK_DEPTH_TRACE set, the clock path of the first capture register of
+# each lane is listed cell by cell, from the register back to the clock pin.
+set trace [info exists ::env(CLOCK_DEPTH_TRACE)]
+
+proc trace_clock {inst} {
+  set iterm [$inst findITerm CLK]
+  puts "TRACE [$inst getName] [[$inst getMaster] getName]"
+  while {1} {
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      puts "TRACE   <- pin [[lindex [$net getBTerms] 0] getName]"
+      return
+    }
+    set cell [$driver getInst]
+    set box [$cell getBBox]
+    puts [format "TRACE   <- %s %s at %.2f %.2f um, net %s with %d sinks" [$cell getName] \
+      [[$cell getMaster] getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+      [$net getName] [expr {[llength [$net getITerms]] - 1}]]
+    set iterm NULL
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+        break
+      }
+    }
+    if {$iterm eq "NULL"} {
+      return
+    }
+  }
+}
+
 foreach lane {dq0 ca dq1} {
   set depths {}
+  set traced 0
   set gated 0
   set registers 0
   foreach inst [$block getInsts] {
@@ -67,6 +100,10 @@ foreach lane {dq0 ca dq1} {
       continue
     }
     incr registers
+    if {$trace && !$traced} {
+      trace_clock $inst
+      set traced 1
+    }
     set depth 0
     set clock [$inst findITerm CLK]
     while {1} {
