@@ -241,3 +241,13 @@ Records:
      - 39 tracks at global route
      - 0 (router), 0 (deck)
      - 7,275
+   * - R21
+     - d67d6b8
+     - release run of 1.4, stopped: the kernel killed the 1.2 sign-off for
+       memory; builds byte-identical to R18 and R20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
