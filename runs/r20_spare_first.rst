@@ -144,9 +144,21 @@ SRAMs               49.348  49.387  49.387  8
 Total               76.792  68.813  68.457
 =================== ======= ======= ======= ===============================
 
+=========================== ============ ============ ============
+Clock network               1.1          1.3          1.4
+=========================== ============ ============ ============
+Power (mW)                  6.918        7.082        6.784
+Clock gates                 4            1,276        1,276
+Clock buffers, all clocks   467          1,715        593
+Register clock pins         11,648       11,648       11,648 (and
+                                                      148 tied)
+Clock pin power (mW)        14.459       6.400        6.412
+=========================== ============ ============ ============
+
 The clock network draws 0.298 mW less than in 1.3 with 1,122 fewer buffers.
 The register clock pins stay at 6.4 mW, since the same registers sit behind
-the same gates.
+the same gates. The 1.1 and 1.3 figures are R17's split of the R18
+databases.
 
 Timing and layout
 -----------------
