@@ -185,7 +185,11 @@ free tracks, and detailed routing left no violation. Sign-off's worst paths:
    hold/func/FF: 0.011894 ns, scan_in[1] to u_ca.capture_ca_q[6]/SI
    slew/func/TT: 31.05 ps (at most 60), u_shadow.read_pair3_q[95]/CLK
 
-TNS is 0 in both modes at SS, TT and FF. The threshold voltage mix is 961
+TNS is 0 in both modes at SS, TT and FF. The clock gating checks at the
+enables of the 1,272 inferred gates, on sign-off's parasitics (``make
+spare-gate-slack``), hold +106.0 ps of setup and +108.1 ps of hold at SS and
++262.9 / +50.6 ps at FF, with the clock reaching a gate 29.8 to 71.6 ps
+ahead of its registers at SS. The threshold voltage mix is 961
 SLVT (2.5%), 2,633 LVT and 34,716 RVT of 38,310 cells. IR drop is 2.42% on
 VDD and 2.01% on VSS.
 

@@ -23,7 +23,7 @@ utilization is still missed, as in 1.3.
 | Idle standard-cell power against full load | 15% | 2.3% (0.434 mW idle against 19.071 mW) | R20 |
 | Core clock, setup at SS with 5% OCV | 888.9 ps, 25 ps uncertainty | +39.0 ps (func, SS); TNS 0 in both modes at SS, TT and FF | R20 |
 | Hold at SS and FF, both modes, gating checks included | 8 ps uncertainty | +11.3 ps worst (shift, FF); +11.9 ps in func at FF | R20 |
-| Clock gate enables, at the gate's own clock (func) | no negative slack | setup +110.4 ps, hold +108.7 ps at SS; +266.3 and +51.0 ps at FF (reports' own extraction) | R20 |
+| Clock gate enables, at the gate's own clock (func) | no negative slack | setup +106.0 ps, hold +108.1 ps at SS; +262.9 and +50.6 ps at FF, on sign-off's parasitics | R20 |
 | Mismatch record latency, without backpressure | 10 core cycles | 8 cycles, held by an RTL check in every run | R20 |
 | Throughput, sustained workload | 355 bursts per 1,000 core cycles | 355 | R20 |
 | core_clk insertion / skew, SRAM pins and gated registers included (SS) | 350 / 80 ps | 297.5 to 331.7 / 34.2 ps | R20 |
