@@ -1,6 +1,125 @@
 PORTICO-DCC releases
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 is the tape-out base of the low-power build: the synthesized
+netlist of 1.3 (963d4638), unchanged, laid out again on the same die and
+pins with 74 clusters of spare cells for later metal-only fixes, and with
+the two tree findings of 1.3 settled. Its source is commit d67d6b8. The 1.0
+sources, ECO 1, the grade and the low-power build are unchanged there. Their
+layout scripts gained settings whose defaults keep every earlier build as it
+was, which the release run shows byte for byte. Run R22 built it with ``make
+signoff`` from a clean checkout of that commit, with ``build/`` a link to an
+empty folder under /var/cache and an empty HOME, and signed off the five
+configurations under the release bars (runs/r22_release_1_4.rst). The
+build's closure is in runs R19 and R20, and run R21 was a release run
+stopped after the kernel killed one sign-off for memory.
+
+- Spare cells: flow/insert_spares.tcl inserts them after global placement
+  and the scan stitch, on a 17 um grid of sites found by query of the rows,
+  keep-outs and fences, with one more site for each register out of the 18
+  um reach (plan, The spare cells of release 1.4). Every input of a cluster
+  is on its tie-low cell, every output is open, and every spare but the
+  flip-flops is dont_touch. The map is doc/spare_map.rst.
+- Clock gates drive their registers directly where these lie within 30 um,
+  sized ICGx2 or ICGx3, and the trees behind the lane root gates are built
+  first with the inferred gates as plain sinks (flow/cts.tcl with the
+  settings of flow/spare.tcl).
+- The reports of 1.4 read sign-off's parasitics, and its Liberty views are
+  timed on the open extractor's SPEF.
+
+Sign-off
+~~~~~~~~
+
+The release run's sign-offs, ``signoff run signoff/NAME.toml -j 8
+--release`` inside ``make signoff``, two side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS dcc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dcc_1250: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dcc_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dcc_spare: 31 passed; not applicable: antenna, rebuilt, levels
+   dcc_spare frozen: ports, pins, pin_order, outline: 0 changes against 1.0's final DEF
+   dcc_spare faults: record_extra_stage caught by the bench, moved_pin caught by frozen:pins
+   dcc_spare record: 20 of 20 figures equal to runs/signoff.csv (power_mw 68.457,
+                     setup_slack_ns 0.038951, hold_slack_ns 0.011333)
+
+The 1.0, ECO 1, 1.2 and 1.3 netlists, final DEFs and GDS files of the run
+are byte-identical to R18's, and the 1.4 database to R20's.
+The own checks passed on the five databases, with the listed miss of the
+starting utilization on 1.3 and 1.4, and the view and SPEF total checks
+passed on the 1.1, 1.2, 1.3 and 1.4 views (1.4 within 0.1 ps).
+
+Targets
+~~~~~~~
+
+The targets of 1.4, as measured on its database by sign-off of dcc_spare and
+by its own checks in run R22 (the database is byte-identical to R20's).
+
+============================================ ============================ ================================================
+Target (specification)                       Limit                        Measured (R22, 1.4)
+============================================ ============================ ================================================
+Power, workload at TT                        72.6 mW, and 68.8131 mW      68.457 mW (19.071 mW in cells)
+                                             (1.3 plus the spares)
+Idle standard-cell power against full load   15%                          2.3% (0.434 of 19.071 mW)
+Core clock, setup at SS with 5% OCV          888.9 ps, 25 ps uncertainty  +39.0 ps (func, SS), TNS 0 in both modes at
+                                                                          SS, TT and FF
+Hold, both modes, gating checks included     8 ps uncertainty             +11.3 ps (shift, FF), +11.9 ps (func, FF)
+Gate enables at the gate's clock (func)      no negative slack            +106.0 / +108.1 ps (SS setup / hold),
+                                                                          +262.9 / +50.6 ps (FF), on sign-off's
+                                                                          parasitics of R20
+Mismatch record latency                      10 core cycles               8 cycles (RTL check, every run)
+Throughput, sustained workload               355 bursts per 1,000 cycles  355
+core_clk insertion and skew (SS)             350 and 80 ps                297.5 to 331.7 and 34.2 ps, SRAM pins and
+                                                                          gated registers included
+Lane insertion, pin to flop (SS)             350 ps                       175.6 to 231.3, 144.8 to 190.4, 173.6 to
+                                                                          229.9 ps
+Lane spread across its flops (SS)            80 ps                        55.7, 45.6, 56.3 ps
+Lane data sheet, pins outside the window     none at SS and FF            none; worst SS setup 85.5, 68.1, 91.2 ps
+SLVT share of cells                          32%                          2.5% (961 of 38,310)
+Static IR drop per rail                      3%                           2.42% VDD, 2.01% VSS (estimate)
+Signal routing layers                        M1 to M7                     M1 to M7, 0 router violations, DRC and LVS
+                                                                          pass
+Frozen against the 1.0 final DEF             0 changes                    0 in ports, pins, pin order and outline
+Starting utilization                         54%                          51.74%, missed; the spares add 0.39 points
+Scan                                         16 chains, shift passes      16 chains, 11,556 flops, spare flip-flops
+                                                                          off the chains; scan_en at all 1,276 gates
+Spare cells                                  18 um reach (plan)           74 clusters, 1,110 cells, 135.9 um2, worst
+                                                                          register 16.8 um
+Clock buffers behind the gates               direct where allowed         1,261 of 1,276 gates direct; 496 core clock
+                                                                          buffers (1.3: 1,281)
+Lane capture depth                           shallowest of the tree       DQ 2, CA 4 buffers (1.1: 3, 5; 1.3: 4, 7)
+Testbench quality                            90% / 85% / 70%              100% lines and branches, 29 of 30 and 18 of
+                                                                          20 mutants
+Hand-off                                     LEF as 1.1, SPEF within 2%,  LEF SIZE and 415 pins equal to 1.1's; SPEF
+                                             views within 5.0 ps          +0.00%; views within 0.1 ps
+============================================ ============================ ================================================
+
+Pending rows and misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+There is no signoff/pending file. The starting utilization misses its band
+on the frozen outline as in 1.3 (51.74%), since the netlist is 1.3's; the
+spares add 0.39 points. It is written as a miss, and the floorplan check
+passes only while that is its one failure.
+
+Known weaknesses and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No metal-only fix has been made on the spares, so their reach and mix are
+  the plan's, not yet tried.
+- The lanes spread over 46 to 56 ps at SS (1.3: 12 to 23 ps), because the
+  gated FIFO words come a gate delay after the capture registers.
+- The data sheet and views of 1.4 are on sign-off's extraction, those of
+  1.0 to 1.3 on the reports' own. Lane figures compared across releases
+  carry the 5 ps of the via resistance on the capture clock
+  (runs/lane_moves_1_4_extraction.rst).
+- Threshold and sizing recovery were not run.
+
 Release 1.3
 -----------
 

@@ -251,3 +251,13 @@ Records:
      - n/a
      - n/a
      - n/a
+   * - R22
+     - d67d6b8
+     - make signoff, clean checkout, release bars, dcc, dcc_eco1, dcc_1250,
+       dcc_lp and dcc_spare (release 1.4); 1.0 to 1.3 byte-identical to R18
+     - +39.0 (1.4), +31.5 (1.3), +38.5 (1.2), +46.9 (1.0, 1.1)
+     - 0
+     - +11.3 (1.4, shift, FF)
+     - 39 tracks at global route (1.4)
+     - 0 (router), 0 (deck)
+     - 7,275 (1.4)

@@ -14,8 +14,9 @@ clock (1.25 GHz in release 1.2), 800 MHz lane clocks and a 100 MHz APB clock.
 Release 1.4 is the tape-out base of the low-power build: the 1.3 netlist laid out again with 74 clusters
 of spare cells for metal-only fixes (doc/spare_map.rst), and with clock gates that drive their registers
 directly and lane capture registers at the top of their trees. It keeps 1.1's die, pins and pin order.
-It passed every check of sign-off in run R20 but the record row, which that run wrote. The starting
-utilization is still missed, as in 1.3.
+It was signed off in run R22 (`make signoff` on a clean checkout of d67d6b8, SIGNOFF PASS for all five
+configurations, 1.0 to 1.3 byte-identical to R18), on a database byte-identical to that of run R20, from
+which the figures below come. The starting utilization is still missed, as in 1.3.
 
 | Target (specification) | Limit | Measured (release 1.4) | Run |
 |---|---|---|---|
@@ -47,7 +48,7 @@ utilization is still missed, as in 1.3.
 
 | Release | Commit | Configuration | Run | What it is | State |
 |---|---|---|---|---|---|
-| 1.4 | - | `signoff/dcc_spare.toml` | - | 1.3 laid out again with spare cells for metal-only fixes | in progress |
+| 1.4 | d67d6b8 | `signoff/dcc_spare.toml` | R22 | 1.3 laid out again with spare cells for metal-only fixes | SIGNOFF PASS under the release bars, starting utilization listed as missed |
 | 1.3 | 409345d | `signoff/dcc_lp.toml` | R18 | low-power build of 1.1 with register clock gating | SIGNOFF PASS under the release bars, starting utilization listed as missed |
 | 1.2 | 53b1584 | `signoff/dcc_1250.toml` | R14 | 1.25 GHz grade of 1.1, same die and pins | SIGNOFF PASS under the release bars, again in R15 and R18 |
 | 1.1 | f926f7e | `signoff/dcc_eco1.toml` | R11 | 1.0 with ECO 1, the APB decode error | SIGNOFF PASS under the release bars, again in R14, R15 and R18 |
