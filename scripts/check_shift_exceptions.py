@@ -5,11 +5,12 @@ import argparse
 import fnmatch
 import glob
 import gzip
+import os
 import re
 import sys
 from collections import deque
 
-LIBRARY_DIR = "/opt/orfs/flow/platforms/asap7/lib/NLDM"
+LIBRARY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 MACRO_LIBRARY = LIBRARY_DIR + "/fakeram_256x128.lib"
 
 

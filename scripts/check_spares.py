@@ -1,21 +1,26 @@
 #!/usr/bin/env python3
 import argparse
-import gzip
+import os
 import re
 import sys
 from collections import defaultdict, namedtuple
+from pathlib import Path
 
-CELL_LEFS = [f"/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef"
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import def_reader  # noqa: E402
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+CELL_LEFS = [os.path.join(FLOW_HOME, f"platforms/asap7/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef")
              for flavour in ("R", "L", "SL")]
 REGISTER_PREFIXES = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
 SUPPLY_PINS = {"VDD", "VSS"}
 PLACED_STATES = {"PLACED", "FIXED"}
 ITEMS = ["content", "sites", "place", "ties", "region", "reach"]
+TIE_NET = re.compile(r"spare_\d+_tie_lo")
 LISTED = 6                                   # names shown on one failure line
 
 Plan = namedtuple("Plan", "cells tie_cell reach radius")
 Site = namedtuple("Site", "x y region")
-Component = namedtuple("Component", "master status x y orient")
 
 
 class InputError(Exception):
@@ -137,6 +142,23 @@ def read_sites(path):
     return sites
 
 
+# USED SPARES
+def read_used(path):
+    names = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        if len(text.split()) != 1:
+            raise InputError(f"{path}:{number}: cannot parse '{line.strip()}'")
+        if text in names:
+            raise InputError(f"{path}:{number}: {text} is listed twice")
+        names.append(text)
+    if not names:
+        raise InputError(f"{path}: no spare cell listed")
+    return names
+
+
 # LEF
 def read_lefs(paths):
     masters = {}
@@ -181,164 +203,30 @@ def signal_pins(masters, master, direction):
 
 
 # DEF
-PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*(?:\+\s*\w+\s*)?\)")
-POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-HEADER_END = re.compile(r"\s\+(?=\s|$)|;")
-SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "PINS", "PINPROPERTIES", "BLOCKAGES",
-                    "SLOTS", "FILLS", "SPECIALNETS", "SCANCHAINS", "GROUPS", "BEGINEXT"}
-
-
 class Layout:
-    def __init__(self):
-        self.units = None
-        self.regions = {}                    # name: (type, boxes)
+    def __init__(self, design):
+        self.units = design.units
+        self.regions = design.regions        # name: (type, boxes)
+        self.nets = design.nets              # name: [(instance, pin)]
         self.spares = {}                     # name: Component
         self.registers = []                  # (name, Component)
-        self.nets = {}                       # nets touching a spare: name: [(instance, pin)]
         self.pin_nets = defaultdict(list)    # (spare instance, pin): [net]
-
-
-def open_def(path):
-    try:
-        if path.endswith(".gz"):
-            return gzip.open(path, "rt", encoding="ascii", errors="replace")
-        return open(path, encoding="ascii", errors="replace")
-    except OSError as error:
-        raise InputError(f"{path}: {error.strerror}")
-
-
-def add_component(layout, text):
-    words = text.split(None, 3)
-    if len(words) < 3:
-        raise InputError(f"cannot parse component '{text[:120]}'")
-    name, master = words[1], words[2]
-    spare = name.startswith("spare_")
-    if not spare and not master.startswith(REGISTER_PREFIXES):
-        return
-    placed = PLACEMENT.search(text)
-    if placed:
-        component = Component(master, placed.group(1), int(placed.group(2)), int(placed.group(3)),
-                              placed.group(4))
-    else:
-        component = Component(master, "UNPLACED", None, None, None)
-    if spare:
-        layout.spares[name] = component
-    else:
-        layout.registers.append((name, component))
-
-
-def add_region(layout, text):
-    words = text.split()
-    head = text.split("+", 1)[0]
-    kind = re.search(r"\+\s*TYPE\s+(\w+)", text)
-    points = [(int(x), int(y)) for x, y in POINT.findall(head)]
-    if len(words) < 2 or not points or len(points) % 2:
-        raise InputError(f"cannot parse region '{text[:120]}'")
-    boxes = []
-    for (x1, y1), (x2, y2) in zip(points[0::2], points[1::2]):
-        boxes.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
-    layout.regions[words[1]] = (kind.group(1) if kind else None, boxes)
-
-
-def add_net(layout, header):
-    if "spare_" not in header:
-        return
-    name = header.split()[1]
-    connections = CONNECTION.findall(header)
-    touches = name.startswith("spare_") or any(instance.startswith("spare_") for instance, _ in connections)
-    if not touches:
-        return
-    layout.nets[name] = connections
-    for instance, pin in connections:
-        if instance.startswith("spare_"):
-            layout.pin_nets[(instance, pin)].append(name)
+        for name, component in design.components.items():
+            if name.startswith("spare_"):
+                self.spares[name] = component
+            elif component.master.startswith(REGISTER_PREFIXES):
+                self.registers.append((name, component))
+        for net, connections in design.nets.items():
+            for instance, pin in connections:
+                if instance.startswith("spare_"):
+                    self.pin_nets[(instance, pin)].append(net)
 
 
 def read_def(path):
-    layout = Layout()
-    sections = set()
-    section = None
-    statement = []
-    header = None
-    skipping = False
-    finished = False
-    with open_def(path) as handle:
-        for line in handle:
-            if section == "NETS":
-                # Wiring is skipped line by line up to the ';' that ends the net.
-                if skipping:
-                    if line.rstrip().endswith(";"):
-                        skipping = False
-                    continue
-                if header is None:
-                    text = line.strip()
-                    if not text:
-                        continue
-                    if text.startswith("END NETS"):
-                        section = None
-                        continue
-                    if not text.startswith("-"):
-                        raise InputError(f"{path}: unexpected line in NETS: '{text[:120]}'")
-                    header = text
-                else:
-                    header += " " + line.strip()
-                end = HEADER_END.search(header)
-                if end is None:
-                    continue
-                add_net(layout, header[:end.start()])
-                skipping = not header.rstrip().endswith(";")
-                header = None
-                continue
-
-            if section in ("COMPONENTS", "REGIONS"):
-                text = line.strip()
-                if not statement:
-                    if not text:
-                        continue
-                    if text.startswith("END "):
-                        section = None
-                        continue
-                    if text.endswith(";"):
-                        if section == "COMPONENTS":
-                            add_component(layout, text)
-                        else:
-                            add_region(layout, text)
-                        continue
-                statement.append(text)
-                if text.endswith(";"):
-                    whole = " ".join(statement)
-                    statement = []
-                    if section == "COMPONENTS":
-                        add_component(layout, whole)
-                    else:
-                        add_region(layout, whole)
-                continue
-
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS" and len(words) >= 4:
-                layout.units = int(words[3])
-            elif words[0] in ("COMPONENTS", "NETS", "REGIONS") and section is None:
-                section = words[0]
-                sections.add(section)
-            elif words[0] in SKIPPED_SECTIONS and section is None:
-                section = "SKIPPED"
-            elif words[0] == "END" and len(words) > 1:
-                if words[1] == "DESIGN":
-                    finished = True
-                    break
-                section = None
-
-    if not finished:
-        raise InputError(f"{path}: ends before END DESIGN")
-    if layout.units is None:
-        raise InputError(f"{path}: no UNITS DISTANCE MICRONS line")
-    for needed in ("COMPONENTS", "NETS"):
-        if needed not in sections:
-            raise InputError(f"{path}: no {needed} section")
-    return layout
+    try:
+        return Layout(def_reader.read_def(path))
+    except def_reader.DefError as error:
+        raise InputError(str(error))
 
 
 # CHECKS
@@ -437,9 +325,10 @@ def check_place(report, layout, plan, sites, present):
                            f"worst {worst[0] / units:.3f} um ({worst[1]})")
 
 
-def check_ties(report, layout, plan, sites, masters, expected, present, tie_output):
+def check_ties(report, layout, plan, sites, masters, expected, present, tie_output, used):
     wanted = {}                              # (instance, pin): tie net
     by_net = defaultdict(set)
+    lifted = set()                           # inputs of used cells that are off the tie net
     inputs = 0
     for name, (cluster, label, master) in expected.items():
         net = f"spare_{cluster_id(cluster)}_tie_lo"
@@ -447,8 +336,11 @@ def check_ties(report, layout, plan, sites, masters, expected, present, tie_outp
         for pin in pins:
             wanted[(name, pin)] = net
             by_net[net].add((name, pin))
+            if name in used and net not in layout.pin_nets.get((name, pin), []):
+                lifted.add((name, pin))
         if label != "tie":
             inputs += len(pins)
+    inputs -= len(lifted)
 
     faults = []
     for cluster in sites:
@@ -457,38 +349,95 @@ def check_ties(report, layout, plan, sites, masters, expected, present, tie_outp
         if held is None:
             faults.append(f"net {net} is not in the DEF")
             continue
-        lacking = by_net[net] - set(held)
+        lacking = by_net[net] - set(held) - lifted
         surplus = set(held) - by_net[net]
         if lacking:
             faults.append(f"net {net} lacks {listing(' '.join(key) for key in lacking)}")
         if surplus:
             faults.append(f"net {net} also holds {listing(' '.join(key) for key in surplus)}")
 
-    used = []
+    connected = []
     opened = 0
     for name, (_, label, master) in sorted(present.items()):
-        if label == "tie":
+        if label == "tie" or name in used:
             continue
         if layout.spares[name].master in masters:
             master = layout.spares[name].master
         for pin in signal_pins(masters, master, "OUTPUT"):
             shared = [net for net in layout.pin_nets.get((name, pin), []) if len(layout.nets[net]) > 1]
             if shared:
-                used.append(f"output {name} {pin} is on net {shared[0]} with "
-                            f"{len(layout.nets[shared[0]]) - 1} other pins")
+                connected.append(f"output {name} {pin} is on net {shared[0]} with "
+                                 f"{len(layout.nets[shared[0]]) - 1} other pins")
             else:
                 opened += 1
     stray = []
     for (name, pin), nets in sorted(layout.pin_nets.items()):
+        if name in used:
+            continue
         others = [net for net in nets if (name, pin) in wanted and net != wanted[(name, pin)]]
         if others:
             stray.append(f"{name} {pin} is also on net {others[0]}")
 
-    for group in (faults, used, stray):
+    for group in (faults, connected, stray):
         report.faults("ties", group)
-    if not (faults or used or stray):
+    if not (faults or connected or stray) and used:
+        report.ok("ties", f"{len(sites)} tie-low nets hold the {inputs} tied spare inputs and the tie output only, "
+                          f"{opened} outputs of the other spares are open")
+    elif not (faults or connected or stray):
         report.ok("ties", f"{len(sites)} tie-low nets hold the {inputs} spare inputs and the tie output only, "
                           f"{opened} spare outputs are open")
+
+
+def check_used(report, layout, masters, expected, used):
+    faults = []
+    lifted = clocks = 0
+    for name in used:
+        if name not in expected:
+            faults.append(f"{name} is not a spare cell of the plan")
+            continue
+        cluster, label, master = expected[name]
+        if label == "tie":
+            faults.append(f"{name} is the tie cell of cluster {cluster_id(cluster)}")
+            continue
+        if name not in layout.spares:
+            faults.append(f"{name} is not in the DEF")
+            continue
+        if layout.spares[name].master in masters:
+            master = layout.spares[name].master
+        tie_net = f"spare_{cluster_id(cluster)}_tie_lo"
+
+        for pin in signal_pins(masters, master, "OUTPUT"):
+            nets = layout.pin_nets.get((name, pin), [])
+            if len(nets) > 1:
+                faults.append(f"output {name} {pin} is on {len(nets)} nets ({listing(nets)})")
+            elif not nets or len(layout.nets[nets[0]]) < 2:
+                faults.append(f"output {name} {pin} is open")
+
+        pins = signal_pins(masters, master, "INPUT")
+        tied = 0
+        for pin in pins:
+            nets = layout.pin_nets.get((name, pin), [])
+            if len(nets) != 1:
+                faults.append(f"input {name} {pin} is on {len(nets)} nets" + (f" ({listing(nets)})" if nets else ""))
+            elif nets[0] == tie_net:
+                tied += 1
+                if pin in masters[master]["clocks"]:
+                    faults.append(f"clock {name} {pin} is still on {tie_net}")
+            elif TIE_NET.fullmatch(nets[0]):
+                faults.append(f"input {name} {pin} is on {nets[0]}, the tie net of another cluster")
+            elif len(layout.nets[nets[0]]) < 2:
+                faults.append(f"input {name} {pin} is alone on net {nets[0]}")
+            else:
+                lifted += 1
+                clocks += pin in masters[master]["clocks"]
+        # A used cell whose inputs all stay tied drives a constant. The tie-high spare is there for that.
+        if pins and tied == len(pins):
+            faults.append(f"every input of {name} is still on {tie_net}")
+
+    report.faults("used", faults)
+    if not faults:
+        report.ok("used", f"{len(used)} listed spare cells drive design nets, {lifted} of their inputs are off "
+                          f"the tie nets ({clocks} clock)")
 
 
 def check_region(report, layout, sites, masters, present):
@@ -531,8 +480,9 @@ def check_reach(report, layout, plan, sites, broken):
         "unit_count": defaultdict(int),
         "unit_worst": {},                    # unit: (distance, register)
         "unit_clusters": defaultdict(set),   # unit: clusters within reach of one of its registers
+        "reached": {},                       # register: clusters within reach
     }
-    nearest, within = figures["nearest"], figures["within"]
+    nearest, within, reached = figures["nearest"], figures["within"], figures["reached"]
     unit_count, unit_worst, unit_clusters = figures["unit_count"], figures["unit_worst"], figures["unit_clusters"]
     unit_beyond = defaultdict(int)
     unplaced = []
@@ -543,11 +493,13 @@ def check_reach(report, layout, plan, sites, broken):
         unit = register_unit(name)
         unit_count[unit] += 1
         best = (float("inf"), None)
+        reached[name] = []
         for cluster, x, y in points:
             distance = abs(component.x - x) + abs(component.y - y)
             if distance <= reach:
                 within[cluster] += 1
                 unit_clusters[unit].add(cluster)
+                reached[name].append(cluster)
             if distance < best[0]:
                 best = (distance, cluster)
         nearest[name] = best
@@ -582,7 +534,7 @@ def check_reach(report, layout, plan, sites, broken):
     return figures
 
 
-def evaluate(layout, plan, sites, masters):
+def evaluate(layout, plan, sites, masters, used=()):
     """Runs every item and returns the report with the figures that the spare map needs."""
     for label, master, _ in plan.cells:
         if master not in masters:
@@ -609,11 +561,14 @@ def evaluate(layout, plan, sites, masters):
     broken = check_content(report, layout, plan, sites, expected)
     check_sites(report, layout, sites)
     check_place(report, layout, plan, sites, present)
-    check_ties(report, layout, plan, sites, masters, expected, present, tie_outputs[0])
+    check_ties(report, layout, plan, sites, masters, expected, present, tie_outputs[0], set(used))
     check_region(report, layout, sites, masters, present)
     figures = check_reach(report, layout, plan, sites, broken)
+    if used:
+        check_used(report, layout, masters, expected, used)
 
     figures["expected"] = expected
+    figures["used"] = list(used)
     figures["area"] = sum(area_of(masters, component.master) for component in layout.spares.values()
                           if component.master in masters)
     return report, figures
@@ -624,12 +579,13 @@ def area_of(masters, master):
     return width * height
 
 
-def run(def_path, settings_path, sites_path, lef_paths):
+def run(def_path, settings_path, sites_path, lef_paths, used_path=None):
     plan = read_settings(settings_path)
     sites = read_sites(sites_path)
+    used = read_used(used_path) if used_path else []
     masters = read_lefs(lef_paths)
     layout = read_def(def_path)
-    report, figures = evaluate(layout, plan, sites, masters)
+    report, figures = evaluate(layout, plan, sites, masters, used)
     return plan, sites, masters, layout, report, figures
 
 
@@ -639,23 +595,25 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--sites", required=True)
     parser.add_argument("--lef", action="append", help="cell LEF, repeated (default: the ASAP7 R, L and SL LEFs)")
+    parser.add_argument("--used", help="spare cells that a fix connects, one per line")
     args = parser.parse_args()
 
     try:
         plan, sites, _, layout, report, figures = run(args.def_path, args.settings, args.sites,
-                                                      args.lef or CELL_LEFS)
+                                                      args.lef or CELL_LEFS, args.used)
     except InputError as error:
         print(f"SPARE FAIL: cannot read the inputs: {error}")
         return 2
 
     for line in report.lines:
         print(line)
+    items = len(ITEMS) + (1 if args.used else 0)
     if report.failed:
-        print(f"SPARE FAIL: {', '.join(report.failed)} ({len(ITEMS) - len(report.failed)} of {len(ITEMS)} "
-              f"items passed)")
+        print(f"SPARE FAIL: {', '.join(report.failed)} ({items - len(report.failed)} of {items} items passed)")
         return 1
     worst = max(best[0] for best in figures["nearest"].values())
-    print(f"SPARE PASS: {len(sites)} clusters, {len(figures['expected'])} cells (tie cells included), "
+    used = f", {len(figures['used'])} of them used" if args.used else ""
+    print(f"SPARE PASS: {len(sites)} clusters, {len(figures['expected'])} cells (tie cells included){used}, "
           f"{figures['area']:.4f} um2 of spare cells, {len(layout.registers)} registers within {plan.reach} um "
           f"(worst {worst / layout.units:.3f} um)")
     return 0
