@@ -62,3 +62,196 @@ equivalence                  Proves the edited netlist against the patched RTL
 The gate list was checked against the RTL's decode for all 1,024 word
 addresses before the first run (``scripts/check_eco_decode.py``), and the
 equivalence proof and sign-off's equiv and rtl checks judge the result.
+
+ECO 2: records lost flag
+========================
+
+Release 1.5 adds STATUS[3], records_lost, which is 1 once RECORDS_DROPPED has
+counted since the last core reset or COUNTER_CLEAR write with bit 0 set, even
+after the counter has wrapped. A drop in the edge of a clear is lost with the
+clear, as the counter loses it. The interface note gives the rule (sections
+Register map and Queues). The change is made on the routed 1.4 database with
+its spare cells and in metal alone: no cell is added, removed, moved or
+resized, fill and taps included.
+
+What the patch changes
+----------------------
+
+``eco2.patch`` applies after ``eco1.patch``, and make applies both to a copy
+under ``build/eco2/src``. The copy is synthesized with the 1.3 script and
+constraints (``make eco2-synth``), and that netlist is the ECO's reference.
+
+* ``rtl/dcc_regs.sv``: the register ``records_lost_q``, cleared by a core
+  reset or a counter clear and otherwise set by the registered drop event,
+  and read as STATUS[3].
+* ``tb/dcc_model.sv`` and ``tb/dcc_tb.sv``: the model predicts the flag from
+  the drops that the bench finds, clears it at COUNTER_CLEAR and at a core
+  reset, and allows either value only for a drop close to a clear, where the
+  step requires it to agree with RECORDS_DROPPED. The run backpressure goes
+  on with steps that hold trace_ready low until the burst queue and the
+  output stage are full, so that each further read record is dropped. They
+  check the flag after drops, after a clear, with the queues just full, in
+  power-down, after a core reset and after RECORDS_DROPPED wraps to 0 (the
+  counter is loaded near its wrap through a module bound into the register
+  block, the flag never). A sweep in four core clock phases places single
+  drops around a COUNTER_CLEAR, so that some fall in the edge of the clear.
+  ``+test=records_lost`` runs the steps alone for debugging.
+
+Gate plan
+---------
+
+The flag is held by a spare flip-flop, whose QN gives the flag, so the
+flip-flop holds its complement. With ``drop`` the registered drop event and
+``clear`` the core reset or counter clear:
+
+``D = ~((flag | drop) & ~clear)``, an OAI21 with an inverter on the event
+
+The read data of STATUS[3] in 1.4 is 0, so the new term is ORed into bit 3 of
+the read data ahead of ``u_apb.response_q[3]``, which captures it:
+
+``response_d = ~(~(status_low & status_high & flag) & ~read_bit3)``, a NAND3
+and a NAND2
+
+Every input comes from a net of 1.4. The two decode nets were found by
+simulating the 1.4 netlist over all 1,024 word addresses, and the others by
+their drivers. The equivalence proof checks every one of them.
+
+=============== ============================= ============================================
+Signal          Net of 1.4 (driver)           Function
+=============== ============================= ============================================
+dropped_n       ``_00883_`` (events_q[5] QN)  registered drop event, inverted
+clear_n         ``net2994`` (rebuffer2994)    core reset or counter clear, inverted
+status_low      ``_15946_`` (_36230_)         word[3:0] = 2
+status_high     ``_18537_`` (_38792_)         word[9:4] = 0
+read_n          ``_30711_`` (_50293_)         read data bit 3, inverted
+clock           ``clknet_leaf_364__12673_``   leaf of events_q[5]
+=============== ============================= ============================================
+
+All five cells come from cluster 016 (site 112.4, 29.2 um), the cluster
+nearest to the drop event register (7.6 um) and to the clear and read nets.
+Each input is lifted off the cluster's tie net, and ``response_q[3]/D`` is
+cut from ``_30712_`` and joined to the NAND2's output.
+
+=================== ====== ============================================ ====================
+Spare cell          Kind   Inputs                                       Output net
+=================== ====== ============================================ ====================
+spare_016_inv_0     INVx2  A = dropped_n                                eco2_dropped
+spare_016_oai21_0   OAI21  A1 = flag, A2 = eco2_dropped, B = clear_n    eco2_lost_next_n
+spare_016_dff_0     DFFHQN D = eco2_lost_next_n, CLK = clock            eco2_records_lost
+spare_016_nand3_0   NAND3  A = status_low, B = status_high, C = flag    eco2_status_n
+spare_016_nand2_0   NAND2  A = eco2_status_n, B = read_n                eco2_response_d
+=================== ====== ============================================ ====================
+
+``scripts/check_eco2_gates.py`` reads this gate list from the edit script and
+compares it with the patched RTL's next state and read data in all 16,376
+states of flag, drop, clear, word and old read bit (bit 3 of the old read
+data is 0 at STATUS and free elsewhere). It fails on a NOR2 in place of the
+NAND2 (``make eco2-gate-check-test``).
+
+Connections
+~~~~~~~~~~~
+
+Lengths are Manhattan, from the spare to the nearest cell of the net in
+1.4, between cell centres. The delay is that of the spare plan for a wire of
+that length at SS (plan, The spare cells of release 1.4), against its 18 um
+and 44 ps.
+
+================================ ========= ========= ==========================
+Connection                       Length    SS delay  Against 18 um and 44 ps
+================================ ========= ========= ==========================
+dropped_n to the INV             7.8 um    17 ps     within
+clear_n to the OAI21             11.7 um   27 ps     within
+clock leaf to the flip-flop      2.2 um    5 ps      within
+status_low to the NAND3          16.6 um   38 ps     within
+status_high to the NAND3         12.5 um   29 ps     within
+read_n to the NAND2              8.5 um    19 ps     within
+four nets inside the cluster     2 to 4 um 4 to 9 ps within
+NAND2 to response_q[3]/D         49.4 um   120 ps    beyond; replaces 52 um
+================================ ========= ========= ==========================
+
+``u_apb.response_q[3]`` lies 48 um from the read logic in 1.4, and its D
+input was already driven over 52 um by an INVx1 (``_50294_``). The NAND2 takes
+that wire's place, and the INVx1 output is left open. The path from the
+address registers to response_q[3] had about 470 ps of setup slack at SS in
+1.4, so the change needs no buffer.
+
+Clock leaf
+~~~~~~~~~~
+
+The flip-flop joins ``clknet_leaf_364__12673_``, the leaf of the drop event
+register ``u_regs.events_q[5]``, 2.2 um from it. The leaf is behind the core
+gate ``u_power.u_gate.u_icg`` only, as are the RECORDS_DROPPED counter and the
+event register, so every edge at which the counter counts or clears also
+reaches the flag. It adds one clock pin (0.47 fF) and about 1.5 um of wire
+(0.26 fF) to the leaf's 11 sinks, 1 to 2 ps later at SS by the spare plan's
+estimate. The run record gives the leaf's arrivals before and after.
+
+Reset, clear and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The clear net already carries the core reset, so a core reset clears the
+flag as it clears the counter, in the same edge. The flag's data inputs are
+the event register on the same leaf and the flag itself, each through two
+gates, and the clear, which starts at the held APB registers (a crossing with
+no hold check, bounded at 1,250 ps like every u_regs register) or at the
+core's own request and reset registers. The flip-flop's name is not matched
+by the crossing bounds of the released constraints, so ``eco2_func.sdc``
+gives it the same bound and reason. The read path leaves the flag through
+two gates and 49 um of wire into a register of another gate's branch, which
+leaves tens of ps of hold margin against the 10 ps that the ECO stages keep.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The new connections are short enough for M1 to M4. The router, however,
+takes each touched net anew, and trial runs of the route stage on a scratch
+copy before this plan showed that it does not keep them there: with global
+routes held to M2 to M4 it still used M5 to M7, and a lower top layer makes
+it route every net with wire above that layer anew (23,752 violations). Three
+of the touched nets of 1.4 (net2994, _15946_ and _30712_) already run on M5
+to M7, so their masks change whenever they are routed again. The plan therefore lets
+the change use the signal layers M1 to M7 and the vias V1 to V6, and no
+other layer. The run record counts the masks that changed.
+
+Nets and power
+~~~~~~~~~~~~~~
+
+13 nets are routed again: the five output nets of the spares, the six nets
+that gain a load (dropped_n, clear_n, status_low, status_high, read_n and the
+clock leaf), the cluster's tie net, which loses eleven pins, and
+``_30712_``, which loses response_q[3]. The flag adds its own power to 1.4's
+68.4571 mW: the DFFHQNx1 clock pin draws 0.35 and 0.57 fJ a cycle at most
+(Liberty, TT), 1.05 uW at 1.125 GHz, and 0.7 fF more on the leaf adds
+0.4 uW. The new logic switches only on drops and reads. The goal is
+68.4591 mW, with 0.5 uW in hand.
+
+Scan
+~~~~
+
+The spare flip-flop is no scan flop and stays off the chains. The flag and
+the gates that it feeds cannot be observed or controlled by scan, and the
+scan notes list them.
+
+The layout change
+-----------------
+
+=========================== ==================================================
+Stage                        What it does
+=========================== ==================================================
+``9_1_eco2_edit``            Lifts the spare inputs off the tie net, connects
+                             the gate list, moves response_q[3]/D, and routes
+                             the 13 nets globally with their old wires
+                             destroyed
+equivalence                  Proves the edited netlist, less the spare cells
+                             that no fix uses, against the patched RTL,
+                             guided by the hints of the patched synthesis,
+                             before any detailed routing
+``9_2_eco2_route``           Routes the 13 nets first and without timing,
+                             cures antennas with metal alone, and stops on a
+                             router violation, an antenna or a miss through
+                             the change
+``6_final``, GDS             The final stage and GDS merge on the ECO's folder
+=========================== ==================================================
+
+``eco2_spares.txt`` lists the five spares, and the spare check accepts
+exactly those as connected.
