@@ -25,7 +25,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(SPARE_PNR) PNR_NETLIST=$(LP_
 
 .PHONY: spare-place spare-cts spare-route spare-layout spare-worst-paths spare-early spare-check \
         spare-floorplan-check spare-layout-checks spare-scan-sim spare-picture spare-map spare-map-check \
-        spare-gate-check spare-clock-depth handoff handoff-1.3
+        spare-gate-check spare-clock-depth handoff-1.4 handoff-1.3
 
 # LAYOUT
 spare-place: $(LP_SYNTH)
@@ -105,16 +105,16 @@ spare-picture: $(SPARE_PNR)/6_final.def
 	$(PYTHON_EXE) scripts/unit_picture.py $< $(SPARE_PNR)/6_final.spares.png --spares $(SPARE_SITES)
 
 # HAND-OFF VIEWS
-# make handoff writes the views of 1.4 to build/handoff, with the SPEF of the open extractor that
-# sign-off runs and an abstract equal to 1.1's in size and every pin; make handoff-1.3 writes those
-# of 1.3 to build/handoff_1.3.
+# make handoff-1.4 writes the views of 1.4 to build/handoff_1.4, with the SPEF of the open extractor
+# that sign-off runs and an abstract equal to 1.1's in size and every pin; make handoff-1.3 writes
+# those of 1.3 to build/handoff_1.3.
 SPARE_SIGNOFF_SPEF := $(BUILD)/signoff/dcc_spare/parasitics/SS.spef
 
-handoff: $(ECO_HANDOFF)/views.done
+handoff-1.4: $(ECO_HANDOFF)/views.done
 	python3 scripts/test_check_views_lef.py $(ECO_HANDOFF)/dcc.lef
-	@$(SPARE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SIGNOFF_SPEF=$(SPARE_SIGNOFF_SPEF) \
+	@$(SPARE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff_1.4 HANDOFF_SIGNOFF_SPEF=$(SPARE_SIGNOFF_SPEF) \
 	  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF)/dcc.lef HANDOFF_VIEWS_ON_SPEF=1
-	python3 scripts/test_check_views_lanes.py $(BUILD)/handoff $(SPARE_PNR)/6_final.def $(SPARE_REPORTS)/lane_datasheet.rst
+	python3 scripts/test_check_views_lanes.py $(BUILD)/handoff_1.4 $(SPARE_PNR)/6_final.def $(SPARE_REPORTS)/lane_datasheet.rst
 
 # LANE MOVES
 # Every lane figure of 1.4 that moves by more than 5 ps against 1.1 and against 1.3, split into

@@ -8,6 +8,7 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/lp.mk
 include tools/spare.mk
+include tools/eco2.mk
 
 .PHONY: floorplan place cts route final eco
 floorplan: pnr-floorplan
