@@ -22,7 +22,8 @@ help:
 	@echo "make eco1-layout | eco1-bench | own-checks-eco1 | handoff-1.1"
 	@echo "make grade-synth | grade-place | grade-layout | grade-bench | early-1250 | own-checks-1250 | handoff-1.2"
 	@echo "make lp-synth | lp-place | lp-layout | lp-equivalence | lp-early | own-checks-lp | power-split | handoff-1.3"
-	@echo "make spare-place | spare-layout | spare-early | spare-floorplan-check | spare-check | own-checks-spare | handoff"
+	@echo "make spare-place | spare-layout | spare-early | spare-floorplan-check | spare-check | own-checks-spare | handoff-1.4"
+	@echo "make eco2-synth | eco2-gate-check | eco2-equivalence | eco2-layout | eco2-bench | own-checks-eco2 | handoff"
 
 include tools/tools.mk
 -include model/model.mk
@@ -30,34 +31,33 @@ include tools/tools.mk
 # SIGN-OFF
 # make signoff builds release 1.0 from the RTL to GDS, applies ECO 1 to its routed database
 # (release 1.1), builds the 1.25 GHz grade (release 1.2), the low-power build (release 1.3) and
-# its layout with spare cells (release 1.4) from the 1.1 sources, signs off the five
-# configurations, runs the project's own checks of the targets that sign-off does not measure on
-# the five databases, and writes the hand-off views of 1.1 to 1.4.
+# its layout with spare cells (release 1.4) from the 1.1 sources, and applies ECO 2 in metal to the
+# routed 1.4 database (release 1.5). It checks that 1.0 to 1.4 are byte-identical to their released
+# files, signs off 1.4 and 1.5, runs the project's own checks of the targets that sign-off does not
+# measure on both, and writes the hand-off views of 1.5. The sign-offs of 1.0 to 1.3 stand on their
+# byte-identical databases (runs/release_files.sha256).
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
-.PHONY: signoff own-checks own-checks-eco1 own-checks-1250 own-checks-lp own-checks-spare power-ratio early early-1250 \
-        ci-signoff ci-signoff-eco1 ci-signoff-1250
+.PHONY: signoff own-checks own-checks-eco1 own-checks-1250 own-checks-lp own-checks-spare own-checks-eco2 power-ratio \
+        early early-1250 ci-signoff ci-signoff-eco1 ci-signoff-1250 ci-signoff-eco2 release-files-check
 # A release run applies the release bars, under which nothing may stand open.
 SIGNOFF_FLAGS ?= --release
 
 # RELEASE RUN
 # The steps run as one parallel make in three lanes:
-# - the builds, then the own checks and the hand-offs, one step after another
-# - the sign-offs of dcc, dcc_eco1 and dcc_lp
-# - the sign-offs of dcc_1250 and dcc_spare
-# Every step that runs make stays in the first lane. The stamps of the layouts and of the ECO copy
+# - the builds and the file check, then the own checks and the hand-off, one step after another
+# - the sign-off of dcc_spare
+# - the sign-off of dcc_eco2
+# Every step that runs make stays in the first lane. The stamps of the layouts and of the ECO copies
 # are rewritten through one fixed temporary file, so two makes that check the same stamp at once
-# can fail, or redo the ECO copy under a running sign-off.
+# can fail, or redo an ECO copy under a running sign-off.
 # Two sign-offs run at once at most. Each takes -j 8, so two already fill the 15 cores, and a
 # process of one sign-off reported a peak of 9.9 GB (the mutation step of dcc_eco1 in run R18).
 # No log gives the peak of a whole sign-off.
 RELEASE_DIR := $(BUILD)/release
 
 # configuration and its own-checks target, in the order of the summary
-RELEASE_CONFIGS := dcc:own-checks dcc_eco1:own-checks-eco1 dcc_1250:own-checks-1250 dcc_lp:own-checks-lp \
-                   dcc_spare:own-checks-spare
-RELEASE_STEPS   := build signoff-dcc own-checks signoff-dcc_eco1 own-checks-eco1 signoff-dcc_1250 own-checks-1250 \
-                   signoff-dcc_lp own-checks-lp signoff-dcc_spare own-checks-spare handoff-1.1 handoff-1.2 handoff-1.3 \
-                   handoff
+RELEASE_CONFIGS := dcc_spare:own-checks-spare dcc_eco2:own-checks-eco2
+RELEASE_STEPS   := build release-files signoff-dcc_spare own-checks-spare signoff-dcc_eco2 own-checks-eco2 handoff
 
 # A step writes its log and its exit status to build/release and always succeeds towards make, so
 # that a failed step holds up no other. The summary reads the statuses.
@@ -74,16 +74,17 @@ release_signoff = MAKEFLAGS= $(SIGNOFF) run $(1) -j 8 $(SIGNOFF_FLAGS)
 
 # Synthesis of every build, then the layouts. The layouts of 1.2, 1.3 and 1.4 each run in a make of
 # their own that checks the stamp of the ECO copy, so no two of them are paired. A pair keeps going
-# when one of its builds fails.
+# when one of its builds fails. ECO 2 comes last, on the 1.4 database.
 RELEASE_BUILD = status=0; \
   $(MAKE) --no-print-directory -k synth grade-synth lp-synth grade-rtl || status=1; \
   $(MAKE) --no-print-directory -k layout grade-layout || status=1; \
   $(MAKE) --no-print-directory -k eco1-layout lp-layout || status=1; \
   $(MAKE) --no-print-directory spare-layout || status=1; \
+  $(MAKE) --no-print-directory eco2-synth eco2-gate-check || status=1; \
+  $(MAKE) --no-print-directory eco2-layout || status=1; \
   exit $$status
 
-RELEASE_MAKE_STEPS := $(addprefix release-,own-checks own-checks-1250 own-checks-eco1 own-checks-lp own-checks-spare \
-                        handoff-1.1 handoff-1.2 handoff-1.3 handoff)
+RELEASE_MAKE_STEPS := $(addprefix release-,own-checks-spare own-checks-eco2 handoff)
 
 .PHONY: release-run $(addprefix release-,$(RELEASE_STEPS))
 release-run: $(addprefix release-,$(RELEASE_STEPS))
@@ -95,34 +96,26 @@ release-build:
 $(RELEASE_MAKE_STEPS): release-%:
 	+@$(call release_step,$*,$(MAKE) --no-print-directory $*)
 
-release-own-checks: | release-build
-release-own-checks-1250: | release-own-checks
-release-own-checks-eco1: | release-own-checks-1250
-release-own-checks-lp: | release-own-checks-eco1
-# The reports of 1.4 read the parasitics of its sign-off.
-release-own-checks-spare: | release-own-checks-lp release-signoff-dcc_spare
+release-release-files: | release-build
+	+@$(call release_step,release-files,$(MAKE) --no-print-directory release-files-check)
 
-# A hand-off reads the SPEF of its sign-off, and the later ones the views of 1.1.
-release-handoff-1.1: | release-own-checks-spare release-signoff-dcc_eco1
-release-handoff-1.2: | release-handoff-1.1 release-signoff-dcc_1250
-release-handoff-1.3: | release-handoff-1.2 release-signoff-dcc_lp
-release-handoff: | release-handoff-1.3 release-signoff-dcc_spare
+# The reports of 1.4 and 1.5 read the parasitics of their sign-offs.
+release-own-checks-spare: | release-release-files release-signoff-dcc_spare
+release-own-checks-eco2: | release-own-checks-spare release-signoff-dcc_eco2
+release-handoff: | release-own-checks-eco2
 
 # SIGN-OFF LANES
-release-signoff-dcc: | release-build
-	@$(call release_step,signoff-dcc,$(call release_signoff,$(CONFIG)))
-
-release-signoff-dcc_eco1: | release-signoff-dcc
-	@$(call release_step,signoff-dcc_eco1,$(call release_signoff,$(ECO_CONFIG)))
-
-release-signoff-dcc_lp: | release-signoff-dcc_eco1
-	@$(call release_step,signoff-dcc_lp,$(call release_signoff,$(LP_CONFIG)))
-
-release-signoff-dcc_1250: | release-build
-	@$(call release_step,signoff-dcc_1250,$(call release_signoff,$(GRADE_CONFIG)))
-
-release-signoff-dcc_spare: | release-signoff-dcc_1250
+release-signoff-dcc_spare: | release-build
 	@$(call release_step,signoff-dcc_spare,$(call release_signoff,$(SPARE_CONFIG)))
+
+release-signoff-dcc_eco2: | release-build
+	@$(call release_step,signoff-dcc_eco2,$(call release_signoff,$(ECO2_CONFIG)))
+
+# RELEASED FILES
+# The netlists, final DEFs and GDS of 1.0 to 1.4 against the sums of their releases (1.0 to 1.3
+# from run R18, 1.4 from run R22).
+release-files-check:
+	sha256sum --strict -c runs/release_files.sha256
 
 # SUMMARY
 # A step that left no status did not run, and fails.
@@ -237,6 +230,24 @@ own-checks-spare:
 	$(MAKE) spare-picture || status=1; \
 	exit $$status
 
+# The checks of 1.5 on its final layout, as for 1.4, with the spare check taking the spares that
+# ECO 2 connects, the gate plan against the patched RTL, the arrivals at the clock leaf that the
+# spare flip-flop joined, and the picture of the change.
+own-checks-eco2:
+	@status=0; \
+	$(MAKE) eco2-layout-checks || status=1; \
+	$(MAKE) eco2-scan-sim || status=1; \
+	$(MAKE) power-ratio CONFIG=$(ECO2_CONFIG) POWER_DIR=$(BUILD)/signoff/eco2 || status=1; \
+	python3 scripts/check_shift_exceptions.py --netlist $(ECO2_PNR)/6_final.v || status=1; \
+	$(MAKE) eco2-spare-check || status=1; \
+	$(MAKE) eco2-spare-map-check || status=1; \
+	$(MAKE) eco2-gate-check-test || status=1; \
+	$(MAKE) eco2-gate-enable-check || status=1; \
+	$(MAKE) eco2-proof-copy-test || status=1; \
+	$(MAKE) eco2-clock-leaf || status=1; \
+	$(MAKE) eco2-picture || status=1; \
+	exit $$status
+
 .PHONY: layout-checks-eco1 eco-picture
 layout-checks-eco1: $(BUILD)/eco1/pnr/6_final.def
 	@mkdir -p $(ECO_REPORTS)
@@ -271,6 +282,9 @@ ci-signoff-eco1: eco1-rtl
 
 ci-signoff-1250: grade-rtl
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_1250
+
+ci-signoff-eco2: eco2-rtl
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco2
 
 early: $(BUILD)/pnr/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early

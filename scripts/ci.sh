@@ -34,6 +34,8 @@ base() {
     step eco1-decode python3 scripts/check_eco_decode.py
     step grade-constraints make grade-sdc-check
     step lp-constraints make lp-sdc-check
+    step eco2-gate-plan make eco2-gate-check-test
+    step signoff-function-eco2 flock "$compile_lock" make ci-signoff-eco2
 }
 
 # DERIVED LANE
