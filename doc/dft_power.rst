@@ -47,6 +47,32 @@ chain holds them. Their data and clock pins are tied low until a fix connects th
 takes a spare flip-flop into the function leaves it off the chains unless the fix also restitches
 one, and the fix's own notes must then say which.
 
+Release 1.5 takes one of them, ``spare_016_dff_0``, into the function. It holds records_lost_q
+(STATUS[3], see the interface note), with the flag on its QN, and its clock pin moves from the tie
+net to the core clock leaf of the drop event register. A metal-only fix cannot restitch a chain,
+so the flip-flop stays off the chains, and the chains stay those of 1.4 in order and length. This
+costs the following in test:
+
+- The flag can be neither loaded nor unloaded by scan. Its leaf runs in shift with the rest of the
+  core tree, so the flip-flop takes whatever its OAI21 (``spare_016_oai21_0``) makes of the
+  shifting drop event and clear, and its value after a load is not controlled.
+- The gates around it cannot be observed or controlled through it. Faults on the flip-flop, on the
+  OAI21 feedback and on the inverter before it (``spare_016_inv_0``) are not covered by scan test,
+  because the flag is their only way out.
+- ``u_apb.response_q[3]`` keeps its place on its chain and its scan input, so shift does not see
+  the new gates. In capture it takes the OR of the old read bit and the flag term from the NAND3
+  (``spare_016_nand3_0``) and the NAND2 (``spare_016_nand2_0``) of the STATUS[3] read. Scan can
+  only hold the flag term off, by selecting a word other than STATUS, and the NAND2 then passes
+  the old read bit. Faults of the two gates that need the flag term on to show, which include
+  nearly all of the NAND3's, are not covered.
+- The flag powers up unknown, as every plain flop does, and a core reset clears it. In scan test
+  it is unknown after every load, so a capture into ``u_apb.response_q[3]`` with STATUS selected
+  is unknown, and a tester must not compare it.
+
+The project runs no test pattern generation, so these faults are found from the gates and not
+counted. ``make eco2-scan-sim`` runs the shift simulation on the 1.5 netlist with the chain list
+of 1.4.
+
 Shift simulation
 ----------------
 

@@ -672,6 +672,28 @@ order but a burst record can pass a command record.
   that cycle is free. The testbench checks that each record made either
   leaves or is counted once as dropped or merged.
 
+*Changed in release 1.5.* STATUS[3] read 0 in earlier releases.
+
+STATUS[3] (records_lost, read-only) is 1 when RECORDS_DROPPED has counted at
+least once since the last core reset or COUNTER_CLEAR write with bit 0 set,
+and 0 otherwise. It stays 1 when the counter wraps to 0, so RECORDS_DROPPED
+at 0 with the flag set means that the counter has wrapped. The flag is
+cleared together with the counters, by a core reset or by a COUNTER_CLEAR
+write with bit 0 set, and nothing else writes it.
+
+A drop that falls on the core clock edge at which a clear takes effect is
+lost with the clear, as the counter loses it, so it neither counts nor sets
+the flag. The flag is updated on the same core clock edges as the counter and
+agrees with it about every drop.
+
+In power-down a STATUS read restarts the core clock as any access to a
+mapped address does (see Power-down), and reads the power-down level in
+STATUS[2] and the flag as it stood when the clock stopped. No record is
+dropped while the clock is stopped, since nothing is pending or waiting
+then. A COUNTER_CLEAR write in power-down clears the flag as it clears the
+counters. Every other bit and behaviour, at every address and in every mode,
+is that of release 1.1.
+
 Trace stream
 ------------
 
@@ -727,7 +749,7 @@ are ignored and reads of write-only registers return 0, all without an error.
      - RO
      -
      - [0] DQ0 offset stale, [1] DQ1 offset stale, [2] bus power-down level,
-       [12:8] valid table entries
+       [3] records_lost (release 1.5, see Queues), [12:8] valid table entries
    * - 0x00C
      - FLUSH
      - WO
@@ -802,7 +824,8 @@ are ignored and reads of write-only registers return 0, all without an error.
      - A write with bit 0 set clears all counters. Reads 0
 
 Entry c of a table is at its base plus 4c, and the reset values are those of
-the latency table above. The stale flags are 1 after a core reset.
+the latency table above. After a core reset the stale flags are 1 and
+records_lost is 0.
 
 Decode errors
 ~~~~~~~~~~~~~
@@ -1041,7 +1064,8 @@ Where requests meet
      - The command record is merged (see Queues)
    * - APB write and traffic update one register in one cycle
      - The write wins. A counter cleared by COUNTER_CLEAR in the cycle of an
-       event reads 0
+       event reads 0, and a drop in that cycle leaves records_lost at 0
+       (release 1.5)
    * - MRW and APB write of the same MR shadow register in one cycle
      - The APB value remains
    * - Command decoded in the cycle of an APB write to the MR shadow or a

@@ -580,3 +580,86 @@ spare-check-test``): one cluster removed, one spare moved 20 um, one spare
 output put on a signal net, one register moved out of reach, and one
 cluster left out of the sites file each fail their own item, and a settings
 line that can't be read ends the check with exit 2.
+
+Release 1.5: records lost flag
+------------------------------
+
+Release 1.5 adds STATUS[3], records_lost (interface note, Queues). The bench
+and the model of 1.5 are part of the ECO's patch (eco/eco2.patch), applied
+after the 1.1 patch with the RTL change to a copy under ``build/eco2/src``,
+and ``make eco2-bench`` runs the twelve runs there. The model sets the flag
+from the drops that the bench finds and clears it at COUNTER_CLEAR and at a
+core reset. A burst record counts in RECORDS_DROPPED at most 30 ns after the
+model makes it, so for a dropped record made between 30 ns before the start
+of a COUNTER_CLEAR access and its end the model allows either value. Every
+STATUS read of every run checks bit 3 against the model, and the other bits
+exactly as before.
+
+The sign-off takes at most twelve runs, so the steps run at the end of
+backpressure, after record_limits. ``+test=records_lost`` runs them alone.
+They use reads with one corrected codeword each, one burst record apiece,
+and hold trace_ready low until the burst queue and the output stage are full,
+so that each further read record is dropped. Where a step knows what its
+drops did, the model must give exactly the flag that the step expects. The
+steps are:
+
+- Drops from full queues. 24 reads are sent with trace_ready held low. The
+  block must hold 9 to 20 of them, RECORDS_DROPPED must equal the rest, and
+  STATUS[3] must read 1. The number held is kept as the capacity for the
+  steps below.
+- A clear, then a drop after it. STATUS[3] must read 0 after the
+  COUNTER_CLEAR, still 0 with the queues just full and RECORDS_DROPPED at 0,
+  and 1 after one more read is dropped.
+- Reads in power-down. 300 ns after a PDE, with the pins quiet, STATUS must
+  read the power-down level and the flag still set, and the read must take
+  wait states while the core clock restarts. A COUNTER_CLEAR in the same
+  power-down must clear the flag.
+- A wrap of RECORDS_DROPPED. The counter alone is loaded with 0xFFFFFFFF
+  through a module bound into the register block (``dcc_counter_load``), and
+  the flag must stay 0. One drop more must wrap the counter to 0 and set the
+  flag.
+- A drop in the edge of a clear. With the queues full, single reads are
+  placed so that their last word is captured -16 to +16 lane cycles from the
+  apb_clk edge that starts a COUNTER_CLEAR. The core clock is first moved to
+  each of four phases of its period against that edge. In each phase the
+  drop at -16 must not count and the one at +16 must, and a bisection finds
+  the two offsets between which the clear's edge lies. At every point
+  RECORDS_DROPPED must be 0 or 1 and STATUS[3] must equal it, and the offsets
+  found are printed for each phase. A clear with no drop near it must then
+  leave the flag at 0.
+- A core reset. Two reads are dropped and STATUS[3] must read 1. After a core
+  reset it must read 0 (with both stale flags), still 0 after the set-up, and
+  1 after a drop that follows. The run then ends with the flag set, which its
+  final check of STATUS sees.
+
+The sign-off fault ``signoff/faults/eco2_without_rtl.patch`` drops the RTL
+hunk from the patch, so the copy keeps the 1.4 register block and STATUS[3]
+reads 0. The bench fails on it in backpressure and in ``+test=records_lost``,
+at the first STATUS read at which the model requires the flag.
+
+The gate plan is checked before the layout stages (``make eco2-gate-check``).
+``scripts/check_eco2_gates.py`` reads the gate list of the edit script and
+compares it with the patched RTL's next state of the flag and its STATUS[3]
+read data in all 16,376 states of flag, drop event, clear, word address and
+old read bit (bit 3 of the old read data is 0 at STATUS and free elsewhere).
+It stops if the patched or the released RTL no longer holds the lines that it
+models. It is seen to fail with a NOR2 in place of the NAND2 (``make
+eco2-gate-check-test``).
+
+These steps have known gaps:
+
+- The wrap step runs on the RTL only. A netlist has no register block for
+  the bind to find, so on the gate-level runs of sign-off the step is left
+  out with the line ``this build has no register block to load
+  RECORDS_DROPPED into, wrap left out``. That the netlist keeps the flag
+  through a wrap rests on the equivalence check against the patched RTL.
+- The counter is loaded near its wrap rather than counted there, so the wrap
+  is reached from 0xFFFFFFFF only.
+- The edge sweep requires the flag to agree with RECORDS_DROPPED. It does not
+  fix on which side of the clear a given offset falls, and it runs four core
+  clock phases, not a continuous sweep.
+- Drops are made by one kind of record (reads with a corrected codeword) with
+  trace_ready held low. Drops in the random part of backpressure are judged
+  only by the model's range.
+- Only one core reset is applied, with records held in the queues and no
+  traffic running.
