@@ -15,6 +15,35 @@ estimate. Release 1.1 changed the block by a functional ECO on the routed 1.0
 database (see Release 1.1 below), which keeps every pin, lane path and clock
 tree, so the 1.0 figures of those stand for 1.1 too.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with ECO 2, a metal-only change made with six of
+its spare cells. Software gains STATUS[3], records_lost, which is 1 once
+RECORDS_DROPPED has counted since the last core reset or COUNTER_CLEAR write
+with bit 0 set, even after the counter has wrapped to 0. One STATUS read now
+tells whether trace records were lost since the last clear, without keeping a
+snapshot of the counter (interface note, sections Register map and Queues).
+Every other register, bit and behaviour is that of 1.1, at every address and
+in every mode.
+
+Nothing changes at the pins. The die, the ports, every pin's shape, layer and
+place and the pin order are those of 1.4, and every cell of 1.4 keeps its
+master and place, fill and taps included: only the metal of M1 to M7 and the
+vias V1 to V6 changed. The constraints gain one crossing bound, for the spare
+flip-flop that holds the flag, which the functional SDC of the views carries.
+
+What changes for the integrator:
+
+* take the 1.5 views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF,
+  and the SDC of both modes) from ``make handoff`` into ``build/handoff``.
+  The 1.4 views moved to ``make handoff-1.4`` (``build/handoff_1.4``). The
+  LEF equals 1.1's in size and in every pin;
+* software that reads STATUS must treat bit 3 as the new flag. It read 0 in
+  every earlier release;
+* keep the spare map of 1.5 (doc/spare_map_1_5.rst) with the views. It marks
+  the six spares that ECO 2 uses and lists the whole clusters left.
+
 Release 1.4
 -----------
 

@@ -614,10 +614,13 @@ steps are:
   read the power-down level and the flag still set, and the read must take
   wait states while the core clock restarts. A COUNTER_CLEAR in the same
   power-down must clear the flag.
-- A wrap of RECORDS_DROPPED. The counter alone is loaded with 0xFFFFFFFF
-  through a module bound into the register block (``dcc_counter_load``), and
-  the flag must stay 0. One drop more must wrap the counter to 0 and set the
-  flag.
+- A wrap of RECORDS_DROPPED, in the own wrap test only (``make
+  eco2-wrap-test``). The counter alone is loaded with 0xFFFFFFFF through a
+  module bound into the register block (``tb/dcc_counter_load.sv``), and the
+  flag must stay 0. One drop more must wrap the counter to 0 and set the
+  flag. Sign-off's bench may not reach inside the design, so its runs are
+  built without that module and print ``no counter load in this build, wrap
+  left out``.
 - A drop in the edge of a clear. With the queues full, single reads are
   placed so that their last word is captured -16 to +16 lane cycles from the
   apb_clk edge that starts a COUNTER_CLEAR. The core clock is first moved to
@@ -648,11 +651,11 @@ eco2-gate-check-test``).
 
 These steps have known gaps:
 
-- The wrap step runs on the RTL only. A netlist has no register block for
-  the bind to find, so on the gate-level runs of sign-off the step is left
-  out with the line ``this build has no register block to load
-  RECORDS_DROPPED into, wrap left out``. That the netlist keeps the flag
-  through a wrap rests on the equivalence check against the patched RTL.
+- The wrap step runs in the own wrap test on the RTL only, never in
+  sign-off's bench, its gate-level runs or its mutants. A flag read as
+  RECORDS_DROPPED != 0 passes every sign-off run and fails only the wrap
+  test. That the netlist keeps the flag through a wrap rests on the
+  equivalence check against the patched RTL.
 - The counter is loaded near its wrap rather than counted there, so the wrap
   is reached from 0xFFFFFFFF only.
 - The edge sweep requires the flag to agree with RECORDS_DROPPED. It does not

@@ -91,26 +91,38 @@ constraints (``make eco2-synth``), and that netlist is the ECO's reference.
   on with steps that hold trace_ready low until the burst queue and the
   output stage are full, so that each further read record is dropped. They
   check the flag after drops, after a clear, with the queues just full, in
-  power-down, after a core reset and after RECORDS_DROPPED wraps to 0 (the
-  counter is loaded near its wrap through a module bound into the register
-  block, the flag never). A sweep in four core clock phases places single
-  drops around a COUNTER_CLEAR, so that some fall in the edge of the clear.
-  ``+test=records_lost`` runs the steps alone for debugging.
+  power-down and after a core reset. A sweep in four core clock phases
+  places single drops around a COUNTER_CLEAR, so that some fall in the edge
+  of the clear. ``+test=records_lost`` runs the steps alone for debugging.
+* ``tb/dcc_counter_load.sv``: the wrap of RECORDS_DROPPED. The bench cannot
+  drop 2^32 records, and sign-off's bench may not reach inside the design,
+  so this module, bound into the register block, loads the counter near its
+  wrap (the flag never), and only the own test ``make eco2-wrap-test``
+  builds it. The step then checks the flag after the counter wraps to 0.
+  Without the module the run prints that it leaves the wrap out. A flag
+  read as RECORDS_DROPPED != 0 passes sign-off's bench and fails the wrap
+  test.
 
 Gate plan
 ---------
 
-The flag is held by a spare flip-flop, whose QN gives the flag, so the
-flip-flop holds its complement. With ``drop`` the registered drop event and
-``clear`` the core reset or counter clear:
+The flag is held by a spare flip-flop, which holds records_lost_q itself, as
+synthesis maps a register, and gives its complement on QN. With ``drop`` the
+registered drop event and ``clear`` the core reset or counter clear:
 
-``D = ~((flag | drop) & ~clear)``, an OAI21 with an inverter on the event
+``D = (flag | drop) & ~clear``, a NAND2 of the inverted flag and event into
+an AO22 whose second pair stays on the tie net
 
 The read data of STATUS[3] in 1.4 is 0, so the new term is ORed into bit 3 of
 the read data ahead of ``u_apb.response_q[3]``, which captures it:
 
-``response_d = ~(~(status_low & status_high & flag) & ~read_bit3)``, a NAND3
-and a NAND2
+``response_d = ~(~(status_low & status_high & flag) & ~read_bit3)``, an
+inverter for the flag, a NAND3 and a NAND2
+
+A first mapping held the complement in the flip-flop (an OAI21 into D and
+the flag on QN), one cell fewer. The gate check passes it, but the
+equivalence check pairs registers of like polarity only and ended
+undecided after 17 minutes, so the plan keeps the polarity of synthesis.
 
 Every input comes from a net of 1.4. The two decode nets were found by
 simulating the 1.4 netlist over all 1,024 word addresses, and the others by
@@ -127,46 +139,49 @@ read_n          ``_30711_`` (_50293_)         read data bit 3, inverted
 clock           ``clknet_leaf_364__12673_``   leaf of events_q[5]
 =============== ============================= ============================================
 
-All five cells come from cluster 016 (site 112.4, 29.2 um), the cluster
+All six cells come from cluster 016 (site 112.4, 29.2 um), the cluster
 nearest to the drop event register (7.6 um) and to the clear and read nets.
-Each input is lifted off the cluster's tie net, and ``response_q[3]/D`` is
-cut from ``_30712_`` and joined to the NAND2's output.
+Each input is lifted off the cluster's tie net but the AO22's B1 and B2, and
+``response_q[3]/D`` is cut from ``_30712_`` and joined to the last NAND2's
+output.
 
-=================== ====== ============================================ ====================
-Spare cell          Kind   Inputs                                       Output net
-=================== ====== ============================================ ====================
-spare_016_inv_0     INVx2  A = dropped_n                                eco2_dropped
-spare_016_oai21_0   OAI21  A1 = flag, A2 = eco2_dropped, B = clear_n    eco2_lost_next_n
-spare_016_dff_0     DFFHQN D = eco2_lost_next_n, CLK = clock            eco2_records_lost
-spare_016_nand3_0   NAND3  A = status_low, B = status_high, C = flag    eco2_status_n
-spare_016_nand2_0   NAND2  A = eco2_status_n, B = read_n                eco2_response_d
-=================== ====== ============================================ ====================
+=================== ====== ================================================ ========================
+Spare cell          Kind   Inputs                                           Output net
+=================== ====== ================================================ ========================
+spare_016_nand2_0   NAND2  A = eco2_records_lost_n, B = dropped_n           eco2_lost_or_drop
+spare_016_ao22_0    AO22   A1 = eco2_lost_or_drop, A2 = clear_n, B tied low eco2_lost_next
+spare_016_dff_0     DFFHQN D = eco2_lost_next, CLK = clock                  eco2_records_lost_n
+spare_016_inv_0     INVx2  A = eco2_records_lost_n                          eco2_records_lost
+spare_016_nand3_0   NAND3  A = status_low, B = status_high,                 eco2_status_n
+                           C = eco2_records_lost
+spare_016_nand2_1   NAND2  A = eco2_status_n, B = read_n                    eco2_response_d
+=================== ====== ================================================ ========================
 
 ``scripts/check_eco2_gates.py`` reads this gate list from the edit script and
 compares it with the patched RTL's next state and read data in all 16,376
 states of flag, drop, clear, word and old read bit (bit 3 of the old read
 data is 0 at STATUS and free elsewhere). It fails on a NOR2 in place of the
-NAND2 (``make eco2-gate-check-test``).
+first NAND2 (``make eco2-gate-check-test``).
 
 Connections
 ~~~~~~~~~~~
 
-Lengths are Manhattan, from the spare to the nearest cell of the net in
-1.4, between cell centres. The delay is that of the spare plan for a wire of
-that length at SS (plan, The spare cells of release 1.4), against its 18 um
-and 44 ps.
+Lengths are Manhattan, from the spare to the nearest other cell of the net,
+between cell centres, as the edit stage prints them. The delay is that of
+the spare plan for a wire of that length at SS (plan, The spare cells of
+release 1.4), against its 18 um and 44 ps.
 
 ================================ ========= ========= ==========================
 Connection                       Length    SS delay  Against 18 um and 44 ps
 ================================ ========= ========= ==========================
-dropped_n to the INV             7.8 um    17 ps     within
-clear_n to the OAI21             11.7 um   27 ps     within
+dropped_n to the NAND2           6.9 um    15 ps     within
+clear_n to the AO22              10.9 um   25 ps     within
 clock leaf to the flip-flop      2.2 um    5 ps      within
 status_low to the NAND3          16.6 um   38 ps     within
 status_high to the NAND3         12.5 um   29 ps     within
-read_n to the NAND2              8.5 um    19 ps     within
-four nets inside the cluster     2 to 4 um 4 to 9 ps within
-NAND2 to response_q[3]/D         49.4 um   120 ps    beyond; replaces 52 um
+read_n to the last NAND2         8.8 um    20 ps     within
+five nets inside the cluster     1 to 4 um 2 to 9 ps within
+last NAND2 to response_q[3]/D    49.1 um   119 ps    beyond; replaces 52 um
 ================================ ========= ========= ==========================
 
 ``u_apb.response_q[3]`` lies 48 um from the read logic in 1.4, and its D
@@ -197,7 +212,7 @@ no hold check, bounded at 1,250 ps like every u_regs register) or at the
 core's own request and reset registers. The flip-flop's name is not matched
 by the crossing bounds of the released constraints, so ``eco2_func.sdc``
 gives it the same bound and reason. The read path leaves the flag through
-two gates and 49 um of wire into a register of another gate's branch, which
+three gates and 49 um of wire into a register of another gate's branch, which
 leaves tens of ps of hold margin against the 10 ps that the ECO stages keep.
 
 Layers and masks
@@ -211,14 +226,15 @@ it route every net with wire above that layer anew (23,752 violations). Three
 of the touched nets of 1.4 (net2994, _15946_ and _30712_) already run on M5
 to M7, so their masks change whenever they are routed again. The plan therefore lets
 the change use the signal layers M1 to M7 and the vias V1 to V6, and no
-other layer. The run record counts the masks that changed.
+other layer: sign-off's frozen check holds V0 and the grid's V7, M8, V8 and
+M9 unchanged. The run record counts the masks that changed.
 
 Nets and power
 ~~~~~~~~~~~~~~
 
-13 nets are routed again: the five output nets of the spares, the six nets
+14 nets are routed again: the six output nets of the spares, the six nets
 that gain a load (dropped_n, clear_n, status_low, status_high, read_n and the
-clock leaf), the cluster's tie net, which loses eleven pins, and
+clock leaf), the cluster's tie net, which loses twelve pins, and
 ``_30712_``, which loses response_q[3]. The flag adds its own power to 1.4's
 68.4571 mW: the DFFHQNx1 clock pin draws 0.35 and 0.57 fJ a cycle at most
 (Liberty, TT), 1.05 uW at 1.125 GHz, and 0.7 fF more on the leaf adds
@@ -240,18 +256,18 @@ Stage                        What it does
 =========================== ==================================================
 ``9_1_eco2_edit``            Lifts the spare inputs off the tie net, connects
                              the gate list, moves response_q[3]/D, and routes
-                             the 13 nets globally with their old wires
+                             the 14 nets globally with their old wires
                              destroyed
 equivalence                  Proves the edited netlist, less the spare cells
                              that no fix uses, against the patched RTL,
                              guided by the hints of the patched synthesis,
                              before any detailed routing
-``9_2_eco2_route``           Routes the 13 nets first and without timing,
+``9_2_eco2_route``           Routes the 14 nets first and without timing,
                              cures antennas with metal alone, and stops on a
                              router violation, an antenna or a miss through
                              the change
 ``6_final``, GDS             The final stage and GDS merge on the ECO's folder
 =========================== ==================================================
 
-``eco2_spares.txt`` lists the five spares, and the spare check accepts
+``eco2_spares.txt`` lists the six spares, and the spare check accepts
 exactly those as connected.

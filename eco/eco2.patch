@@ -32,6 +32,25 @@ index 864eb9b..a6e9048 100644
        WORD_DQ0_OFFSET: reg_read_data[7:0] = dq0_offset_q;
        WORD_DQ1_OFFSET: reg_read_data[7:0] = dq1_offset_q;
        WORD_WIN_BASE:   reg_read_data[27:0] = window_base_q;
+diff --git a/tb/dcc_counter_load.sv b/tb/dcc_counter_load.sv
+new file mode 100644
+index 0000000..1e76ac1
+--- /dev/null
++++ b/tb/dcc_counter_load.sv
+@@ -0,0 +1,13 @@
++// RECORDS_DROPPED LOAD
++// The bench cannot drop 2^32 records, so the wrap step loads the counter near its wrap through the
++// register block of the RTL. Nothing loads the flag. Sign-off's bench may not reach inside the
++// design, so this file is built only by the own wrap test (make eco2-wrap-test), and the bench run
++// without it prints that it leaves the wrap out.
++module dcc_counter_load;
++  always @(dcc_tb.counter_load_event) begin
++    dcc_regs.counter_q[dcc_model_pkg::CNT_DROPPED] = dcc_tb.counter_load_value;
++    dcc_tb.counter_loaded = 1;
++  end
++endmodule
++
++bind dcc_regs dcc_counter_load u_counter_load();
 diff --git a/tb/dcc_model.sv b/tb/dcc_model.sv
 index 2f9faea..a2db912 100644
 --- a/tb/dcc_model.sv
@@ -186,7 +205,7 @@ index 2f9faea..a2db912 100644
        logic [127:0] mask;
        add(CNT_MISSING);
 diff --git a/tb/dcc_tb.sv b/tb/dcc_tb.sv
-index abacba8..4698c14 100644
+index abacba8..c35be27 100644
 --- a/tb/dcc_tb.sv
 +++ b/tb/dcc_tb.sv
 @@ -229,6 +229,7 @@ module dcc_tb;
@@ -201,7 +220,7 @@ index abacba8..4698c14 100644
      -> apb_drive_event;
    endfunction
  
-+  // RECORDS_DROPPED LOAD (see dcc_counter_load)
++  // RECORDS_DROPPED LOAD (see tb/dcc_counter_load.sv)
 +  event        counter_load_event;
 +  logic [31:0] counter_load_value = 0;
 +  bit          counter_loaded = 0;
@@ -369,7 +388,7 @@ index abacba8..4698c14 100644
          checked_batch(4'd6, 8);
        end
        counter_rose(CNT_SLIPS, 0, "apb_powerdown");
-@@ -3606,6 +3644,299 @@ module dcc_tb;
+@@ -3606,6 +3644,300 @@ module dcc_tb;
      endtask
  
  
@@ -581,7 +600,7 @@ index abacba8..4698c14 100644
 +      // Wrap of RECORDS_DROPPED to 0. The counter alone is loaded, the flag keeps its own path.
 +      load_dropped(32'hFFFF_FFFF);
 +      if (!counter_loaded)
-+        $display("[%0t] records_lost: this build has no register block to load RECORDS_DROPPED into, wrap left out",
++        $display("[%0t] records_lost: no counter load in this build, wrap left out",
 +                 $realtime);
 +      else begin
 +        dropped_base = 32'hFFFF_FFFF;
@@ -594,6 +613,7 @@ index abacba8..4698c14 100644
 +        release_records();
 +        check_counters();
 +        clear_counters();
++        $display("[%0t] records_lost: wrap of RECORDS_DROPPED checked", $realtime);
 +      end
 +
 +      // A drop in the edge of a clear. In each phase of the core clock a bisection finds the two
@@ -669,7 +689,7 @@ index abacba8..4698c14 100644
      // ONE DIRECTED STEP ALONE
      task automatic run_step(int step);
        watchdog_ns = 80000;
-@@ -3616,6 +3947,7 @@ module dcc_tb;
+@@ -3616,6 +3948,7 @@ module dcc_tb;
          1: ecc_sweep();
          2: begin
            drops_allowed = 1;
@@ -677,7 +697,7 @@ index abacba8..4698c14 100644
            record_limits();
          end
          3: reset_edges();
-@@ -3648,6 +3980,7 @@ module dcc_tb;
+@@ -3648,6 +3981,7 @@ module dcc_tb;
          "modes":         run_modes();
          // Directed steps alone
          "apb_decode":    run_apb_decode();
@@ -685,21 +705,3 @@ index abacba8..4698c14 100644
          "registers":     run_step(0);
          "ecc_sweep":     run_step(1);
          "record_limits": run_step(2);
-@@ -3806,3 +4139,17 @@ module dcc_tb;
-   end
- 
- endmodule
-+
-+
-+// RECORDS_DROPPED LOAD
-+// The bench cannot drop 2^32 records, so the records_lost steps load the counter near its wrap
-+// through the register block of the RTL. Nothing loads the flag. A netlist has no dcc_regs, so
-+// nothing is bound there and the steps leave the wrap out.
-+module dcc_counter_load;
-+  always @(dcc_tb.counter_load_event) begin
-+    dcc_regs.counter_q[dcc_model_pkg::CNT_DROPPED] = dcc_tb.counter_load_value;
-+    dcc_tb.counter_loaded = 1;
-+  end
-+endmodule
-+
-+bind dcc_regs dcc_counter_load u_counter_load();

@@ -48,15 +48,18 @@ if {[$response_d getNet] ne $net(read_old)} {
 
 # SPARE CELLS
 # Gate list of the plan (ECO 2 in eco/README.rst). Inputs are lifted off the
-# cluster's tie net and the outputs get nets of their own.
+# cluster's tie net, but for those given as tie_lo, and the outputs get nets
+# of their own. The flip-flop holds records_lost_q itself, as synthesis does,
+# because the equivalence check pairs registers of like polarity only.
 # scripts/check_eco2_gates.py reads this table.
 set cluster spare_016
 set gates {
-  inv_0   {A dropped_n}                         Y  dropped
-  oai21_0 {A1 records_lost A2 dropped B clear_n} Y  lost_next_n
-  dff_0   {D lost_next_n CLK clock}             QN records_lost
-  nand3_0 {A status_low B status_high C records_lost} Y status_n
-  nand2_0 {A status_n B read_n}                 Y  response_d
+  nand2_0 {A records_lost_n B dropped_n}                  Y  lost_or_drop
+  ao22_0  {A1 lost_or_drop A2 clear_n B1 tie_lo B2 tie_lo} Y  lost_next
+  dff_0   {D lost_next CLK clock}                         QN records_lost_n
+  inv_0   {A records_lost_n}                              Y  records_lost
+  nand3_0 {A status_low B status_high C records_lost}     Y  status_n
+  nand2_1 {A status_n B read_n}                           Y  response_d
 }
 
 set tie_net [[block] findNet ${cluster}_tie_lo]
@@ -81,8 +84,10 @@ foreach {role pins output_pin output} $gates {
     if {[$iterm getNet] ne $tie_net} {
       error "ECO 2: ${cluster}_$role/$pin is not on the tie net"
     }
-    $iterm disconnect
-    $iterm connect $net($signal)
+    if {$signal ne "tie_lo"} {
+      $iterm disconnect
+      $iterm connect $net($signal)
+    }
   }
   set iterm [$inst findITerm $output_pin]
   if {[$iterm getNet] ne "NULL"} {
@@ -116,7 +121,7 @@ foreach inst $spares {
     set nearest {}
     foreach other [$signal getITerms] {
       set peer [$other getInst]
-      if {$peer eq $inst || [lsearch -exact $spares $peer] >= 0} {
+      if {$peer eq $inst} {
         continue
       }
       lassign [centre $peer] px py

@@ -6,7 +6,6 @@ import re
 import sys
 
 # SPARE CELL FUNCTIONS
-# The flip-flop holds the complement of records_lost_q and gives the flag on QN.
 CELLS = {
     "inv": (("A",), lambda p: 1 - p["A"]),
     "nand2": (("A", "B"), lambda p: 1 - (p["A"] & p["B"])),
@@ -71,7 +70,10 @@ def read_gates(path):
 
 
 def evaluate(gates, state, inputs):
-    """Settle the combinational gates, return (flip-flop D values, nets)."""
+    """Settle the combinational gates, return (flip-flop D values, nets).
+
+    A flip-flop holds the register itself, as synthesis maps it, and gives its complement on QN.
+    """
     nets = dict(inputs)
     for gate in gates:
         if gate["kind"] == "dff":
@@ -118,11 +120,12 @@ def check(gates):
             "status_high": int(word >> 4 == 0),
             "read_n": 1 - other,
             "clock": 0,
+            "tie_lo": 0,
         }
-        d_values, nets = evaluate(gates, {flop: 1 - lost}, inputs)
+        d_values, nets = evaluate(gates, {flop: lost}, inputs)
         if nets.get("records_lost") != lost:
-            return failures + ["the flip-flop's QN is not the net records_lost"]
-        next_lost = 1 - d_values[flop]
+            return failures + ["the net records_lost does not follow the flip-flop"]
+        next_lost = d_values[flop]
         if next_lost != rtl_next(lost, dropped, clear):
             failures.append(f"next state {next_lost} for lost={lost} dropped={dropped} clear={clear}")
         read = nets.get("response_d")

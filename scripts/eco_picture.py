@@ -264,7 +264,7 @@ def draw(panels, window, eco_box, masters, output, image_width, dbu_per_um, note
     # LEGEND
     entries = [("cell", "standard cell"), ("physical", "tap, filler, decap"),
                ("eco", "ECO cell"), ("ring", "ring around ECO or moved cells"),
-               ("outline", "extent of the ECO cells"), ("moved", "cell moved since 1.0"),
+               ("outline", "extent of the ECO cells"), ("moved", f"cell moved since {panels[0]['label']}"),
                ("M1", "M1 wire of an ECO net"), ("M2", "M2 wire"), ("M3", "M3 wire"),
                ("upper", "M4 and above"), ("via", "via")]
     if not any(panel["wires"] for panel in panels):
@@ -326,6 +326,8 @@ def main():
     parser.add_argument("--settings",
                         default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                              "..", "flow", "settings.tcl"))
+    parser.add_argument("--before-label", default="1.0", help="release of the start layout")
+    parser.add_argument("--after-label", default="1.1", help="release of the changed layout")
     parser.add_argument("--no-routes", action="store_true", help="leave out the ECO nets' wires")
     args = parser.parse_args()
     start = time.time()
@@ -396,14 +398,14 @@ def main():
         wires += route_shapes(wiring, widths, dbu_per_um)
 
     panels = [
-        {"title": f"1.0  {short_path(args.before)}", "components": before["components"],
+        {"title": f"{args.before_label}  {short_path(args.before)}", "label": args.before_label, "components": before["components"],
          "eco": set(already), "moved": set(), "wires": []},
-        {"title": f"1.1  {short_path(args.after)}", "components": after["components"],
+        {"title": f"{args.after_label}  {short_path(args.after)}", "label": args.after_label, "components": after["components"],
          "eco": set(eco), "moved": moved, "wires": wires},
     ]
     notes = [f"Window {window_text}, the {len(eco)} cells {args.prefix}* "
              f"grown by {args.margin:g} um.",
-             f"{len(moved)} cells of 1.0 are placed elsewhere in 1.1, {len(removed)} are removed "
+             f"{len(moved)} cells of {args.before_label} are placed elsewhere in {args.after_label}, {len(removed)} are removed "
              f"({removed_physical} of them taps, fillers or decaps)."]
     height = draw(panels, window, eco_box, masters, args.png_file, args.width, dbu_per_um, notes)
     if not os.path.isfile(args.png_file) or os.path.getsize(args.png_file) == 0:

@@ -3,7 +3,7 @@ name = "dcc_eco2"
 design = "build/eco2/design.json"
 
 # Release 1.5: metal-only ECO 2 (STATUS[3], records_lost) on the routed 1.4 database, made with
-# five spare cells of cluster 016. The design is the copy of the sources with ECO 1 and ECO 2
+# six spare cells of cluster 016. The design is the copy of the sources with ECO 1 and ECO 2
 # applied, and files.synth its synthesis with the 1.3 settings. The power runs: the workload by
 # default, and the idle run for the idle figure (-D power_run=+test=idle -D power_window=idle).
 [vars]
@@ -18,13 +18,14 @@ gds = "build/eco2/pnr/6_final.gds"
 # FROZEN
 # A metal-only change: every cell of 1.4, fill and taps included, keeps its master and place, and
 # the die, ports and pins stay. The router takes each touched net anew on any signal layer, so the
-# layers that may change are the signal layers M1 to M7 and the vias V1 to V6 between them (plan,
-# section ECO 2 of the ECO notes). V0 and the base layers stay.
+# plan lets the change use M1 to M7 and the vias V1 to V6 (section ECO 2 of the ECO notes). The
+# layers listed here are those that must stay: V0 under the cell pins, and the grid's V7, M8, V8
+# and M9.
 [frozen]
 start = "build/spare/pnr/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "a metal-only ECO on the routed 1.4 database: no cell may be added, removed, moved or resized, and the die, ports and pins of 1.4 stay"
+layers = ["V0", "V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO on the routed 1.4 database: no cell may be added, removed, moved or resized, the die, ports and pins of 1.4 stay, and no layer outside M1 to M7 and V1 to V6 changes"
 
 [[goal]]
 figure = "cells_added"
@@ -42,12 +43,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The gate plan's 13 nets: the five new nets of the spare cells, the six nets that gain a load
+# The gate plan's 14 nets: the six new nets of the spare cells, the six nets that gain a load
 # (the drop event, the counter clear, the two STATUS decode nets, the inverted read bit and the
 # clock leaf), the cluster's tie net and the old read bit, which lost response_q[3].
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 14
 
 # POWER
 # 1.4's 68.4571 mW (run R22) and the flag's own power as the plan derives it: the spare
