@@ -91,14 +91,16 @@ $(ECO2_PNR)/9_1_eco2_edit.v: $(ECO2_PNR)/9_1_eco2_edit.odb
 
 # EQUIVALENCE BEFORE ROUTING
 # The edited netlist against the patched RTL, guided by the hints of the patched synthesis, before
-# the router runs. The proof reads a copy without the 1,105 spare cells that no fix uses: they drive
-# no net, and with them in the proof of the edited 1.4 netlist did not end in 7 minutes, where the
-# copy took under 3. scripts/netlist_without_spares.py stops if a dropped cell is on any net but
-# its cluster's tie net.
+# the router runs. The proof reads a copy without the spare cells that no fix uses, which drive no
+# net, and in which the spare flip-flop takes the instance name that synthesis gives the register
+# that it holds, so that the proof pairs the two by name. The copy of the first gate plan, whose
+# flip-flop held the complement, had no such name and ended undecided after 1,068 s (run R23).
+# scripts/netlist_without_spares.py stops if a dropped cell is on any net but its cluster's tie net.
 ECO2_EQ_DIR = $(realpath $(BUILD))/eco2/eqcheck
+ECO2_RENAME := spare_016_dff_0=u_regs.records_lost_q$$_SDFFE_PP0P_
 
 $(ECO2_DIR)/9_1_eco2_edit.used.v: $(ECO2_PNR)/9_1_eco2_edit.v $(ECO2_SPARES) scripts/netlist_without_spares.py
-	python3 scripts/netlist_without_spares.py $< $@ --used $(ECO2_SPARES)
+	python3 scripts/netlist_without_spares.py $< $@ --used $(ECO2_SPARES) --rename '$(ECO2_RENAME)'
 
 $(ECO2_DIR)/eqcheck.pass: $(ECO2_DIR)/9_1_eco2_edit.used.v $(ECO2_SYNTH)
 	@rm -f $@
@@ -229,7 +231,7 @@ eco2-clock-leaf: $(ECO2_PNR)/6_final.def
 # PICTURE
 # The cluster and the nets of the change in 1.4 and 1.5, and the whole routed block.
 eco2-picture: $(SPARE_PNR)/6_final.def $(ECO2_PNR)/6_final.def
-	$(PYTHON_EXE) scripts/eco_picture.py $^ $(ECO2_PNR)/eco2_zoom.png --prefix spare_016_ --margin 50
+	$(PYTHON_EXE) scripts/eco_picture.py $^ $(ECO2_PNR)/eco2_zoom.png --prefix spare_016_ --margin 50 --before-label 1.4 --after-label 1.5
 	QT_QPA_PLATFORM=offscreen PNR_PICTURE_DEF=$(ECO2_PNR)/6_final.def PNR_PICTURE=$(ECO2_PNR)/6_final.png \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl >$(ECO2_PNR)/logs/6_final.picture.log 2>&1
 
@@ -284,3 +286,18 @@ $(ECO2_HANDOFF)/views.done: $(ECO2_HANDOFF)/views.stamp
 handoff: $(ECO2_REFERENCE)/dcc.lef $(ECO2_HANDOFF)/views.done
 	python3 scripts/test_check_views_lef.py $(ECO2_REFERENCE)/dcc.lef
 	python3 scripts/test_check_views_lanes.py $(ECO2_HANDOFF) $(ECO2_PNR)/6_final.def $(ECO2_REPORTS)/lane_datasheet.rst
+
+# WRAP OF RECORDS_DROPPED
+# Sign-off's bench may not reach inside the design, so it leaves the wrap step out. This own test
+# builds the bench with tb/dcc_counter_load.sv, which loads the counter near its wrap, and runs the
+# records_lost steps alone; it passes only if the wrap step ran.
+ECO2_WRAP_DIR := $(ECO2_DIR)/wrap
+
+.PHONY: eco2-wrap-test
+eco2-wrap-test: $(ECO2_DIR)/design.json
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO2_WRAP_DIR) BENCH_LIST=$(ECO2_SRC)/files.f \
+	  BENCH_TB_DIR=$(ECO2_SRC)/tb BENCH_RUNS=records_lost \
+	  BENCH_SRC="$(ECO2_SRC)/tb/dcc_model.sv $(ECO2_SRC)/tb/dcc_tb.sv $(ECO2_SRC)/tb/dcc_counter_load.sv"
+	@grep -h 'records_lost: wrap' $(ECO2_WRAP_DIR)/records_lost.log
+	@grep -q 'wrap of RECORDS_DROPPED checked' $(ECO2_WRAP_DIR)/records_lost.log \
+	  || { echo "wrap test: FAIL, the wrap step did not run"; exit 1; }
