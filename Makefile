@@ -242,6 +242,7 @@ own-checks-eco2:
 	$(MAKE) eco2-spare-check || status=1; \
 	$(MAKE) eco2-spare-map-check || status=1; \
 	$(MAKE) eco2-gate-check-test || status=1; \
+	$(MAKE) eco2-wrap-test || status=1; \
 	$(MAKE) eco2-gate-enable-check || status=1; \
 	$(MAKE) eco2-proof-copy-test || status=1; \
 	$(MAKE) eco2-clock-leaf || status=1; \

@@ -35,6 +35,7 @@ base() {
     step grade-constraints make grade-sdc-check
     step lp-constraints make lp-sdc-check
     step eco2-gate-plan make eco2-gate-check-test
+    step eco2-wrap make eco2-wrap-test
     step signoff-function-eco2 flock "$compile_lock" make ci-signoff-eco2
 }
 
