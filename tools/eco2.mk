@@ -182,6 +182,13 @@ eco2-spare-map-check: $(ECO2_PNR)/6_final.def
 	  --release 1.5 --source $< -o $(ECO2_REPORTS)/spare_map_1_5.rst
 	diff -u doc/spare_map_1_5.rst $(ECO2_REPORTS)/spare_map_1_5.rst
 
+# The 1.5 form of the map is seen to fail on a copy with a register row removed, and the map is not
+# written when a used spare is still tied or a connected one is not listed.
+.PHONY: eco2-spare-map-test
+eco2-spare-map-test: $(SPARE_PNR)/6_final.def
+	python3 scripts/test_spare_map.py --def $< --settings $(SPARE_SETTINGS) --sites $(SPARE_SITES) \
+	  --work $(ECO2_REPORTS)/spare_map_test
+
 # SCAN AND CLOCK GATES
 eco2-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO2_PNR)/6_final.v SCAN_CHAINS=$(SPARE_PNR)/scan_chains.txt \
