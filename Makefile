@@ -241,6 +241,7 @@ own-checks-eco2:
 	python3 scripts/check_shift_exceptions.py --netlist $(ECO2_PNR)/6_final.v || status=1; \
 	$(MAKE) eco2-spare-check || status=1; \
 	$(MAKE) eco2-spare-map-check || status=1; \
+	$(MAKE) eco2-spare-map-test || status=1; \
 	$(MAKE) eco2-gate-check-test || status=1; \
 	$(MAKE) eco2-wrap-test || status=1; \
 	$(MAKE) eco2-gate-enable-check || status=1; \

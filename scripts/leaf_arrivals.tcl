@@ -6,12 +6,14 @@ set leaf $::env(ECO2_LEAF)
 # Late arrivals of the rising edge at every clock pin of the leaf.
 if {[info exists ::env(PNR_REPORT_CORNER)]} {
   load_corner $::env(PNR_REPORT_CORNER)
-  set net [get_nets -quiet $leaf]
-  if {[llength $net] == 0} {
+  if {[llength [get_nets -quiet $leaf]] == 0} {
     error "no net $leaf"
   }
   set sinks 0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_full_name [get_nets -of_objects $pin]] ne $leaf} {
+      continue
+    }
     puts "ROW [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
     incr sinks
   }
