@@ -261,3 +261,15 @@ Records:
      - 39 tracks at global route (1.4)
      - 0 (router), 0 (deck)
      - 7,275 (1.4)
+   * - R23
+     - dd5db11 and the record commit of 1.5
+     - ECO 2 (release 1.5) on the 1.4 database: six spares of cluster 016,
+       14 nets rerouted, 13 masks; sign-off under the release bars, 30
+       checks passed, record failed for want of its rows (added from this
+       run); not signed off
+     - +38.9
+     - 0
+     - +11.3 (shift, FF)
+     - n/a (incremental route)
+     - 0 (router), 0 (deck)
+     - 7,275

@@ -89,3 +89,21 @@ dcc_spare,setup_slack_ns,0.038951
 dcc_spare,synth_cells,32520
 dcc_spare,timed_endpoints,51532
 dcc_spare,wire_length_um,382322
+dcc_eco2,bench_bursts_per_kcycle,355
+dcc_eco2,bench_idle_end_ns,10925
+dcc_eco2,bench_idle_start_ns,925
+dcc_eco2,bench_workload_end_ns,10725
+dcc_eco2,bench_workload_start_ns,725
+dcc_eco2,cell_area_um2,7274.88
+dcc_eco2,core_area_um2,34670.8
+dcc_eco2,die_area_um2,36633.4
+dcc_eco2,excepted_endpoints,9556
+dcc_eco2,exceptions,37
+dcc_eco2,hold_slack_ns,0.011317
+dcc_eco2,max_delays_ns,2.1389
+dcc_eco2,period_ns,0.8889
+dcc_eco2,power_mw,68.4587
+dcc_eco2,setup_slack_ns,0.038937
+dcc_eco2,synth_cells,33087
+dcc_eco2,timed_endpoints,51534
+dcc_eco2,wire_length_um,382383

@@ -48,6 +48,7 @@ which the figures below come. The starting utilization is still missed, as in 1.
 
 | Release | Commit | Configuration | Run | What it is | State |
 |---|---|---|---|---|---|
+| 1.5 | not released | `signoff/dcc_eco2.toml` | R23 | 1.4 with metal-only ECO 2 (STATUS[3] records_lost) on six spare cells | not signed off: 30 of 31 checks pass under the release bars; the record rows were added after R23, and the release run has not run |
 | 1.4 | d67d6b8 | `signoff/dcc_spare.toml` | R22 | 1.3 laid out again with spare cells for metal-only fixes | SIGNOFF PASS under the release bars, starting utilization listed as missed |
 | 1.3 | 409345d | `signoff/dcc_lp.toml` | R18 | low-power build of 1.1 with register clock gating | SIGNOFF PASS under the release bars, starting utilization listed as missed |
 | 1.2 | 53b1584 | `signoff/dcc_1250.toml` | R14 | 1.25 GHz grade of 1.1, same die and pins | SIGNOFF PASS under the release bars, again in R15 and R18 |
@@ -86,6 +87,20 @@ which the figures below come. The starting utilization is still missed, as in 1.
   on them, so their reach and mix are not yet tested by a real metal-only ECO.
 - The block is one level with no hardened block inside, so it has no hierarchy of its own to time flat.
   Its timing inside a top has not been run.
+
+- Release 1.5 (ECO 2) is not signed off. Its sign-off in run R23 passed every check under the release
+  bars but the record, whose rows (runs/signoff.csv) were written from that run afterwards. The release
+  run (`make signoff`: 1.0 to 1.4 byte-identical, SIGNOFF PASS for dcc_spare and dcc_eco2, own checks and
+  the 1.5 views) and CI timed alone with the ECO 2 steps have not run. The 1.5 views (`make handoff`) and
+  the 1.5 layout checks against the 1.4 lane data sheet were not run on this build.
+- ECO 2 changes 13 masks (M1 to M7, V1 to V6): the router takes each touched net anew, and three of the
+  touched nets of 1.4 already ran on M5 to M7.
+- The wrap of RECORDS_DROPPED is checked only by an own test (`make eco2-wrap-test`), since sign-off's
+  bench may not reach inside the design; the mutant "flag set while the counter is not 0" fails that
+  test but passes sign-off's bench. The equivalence proof of ECO 2 needs a copy of the netlist with the
+  spare flip-flop renamed to the register's synthesis name; with the register's complement held, or with
+  the unused spares in, the proof did not end (run R23).
+- lane_path_moves.py still carries its own DEF reader; the ECO 2 scripts share scripts/def_reader.py.
 
 ## Building and testing
 
