@@ -1,6 +1,27 @@
 PORTICO-DCC releases
 ====================
 
+Release 1.5 (not signed off)
+----------------------------
+
+Release 1.5 is release 1.4 with metal-only ECO 2: STATUS[3], records_lost,
+which is 1 once RECORDS_DROPPED has counted since the last core reset or
+counter clear, even after the counter has wrapped (interface note, sections
+Register map and Queues). Nothing changes at the pins. The change is made
+on the routed 1.4 database with six spare cells of cluster 016 and metal
+alone (ECO notes, section ECO 2: records lost flag): no cell was added,
+removed, moved or resized, 14 nets were routed again, and 13 masks changed
+(M1 to M7, V1 to V6).
+
+In run R23, sign-off of ``signoff/dcc_eco2.toml`` under the release bars
+passed 30 checks, among them frozen (10 items), goals (9), faults (2),
+slack (setup +38.9 ps at SS, hold +11.3 ps at FF), equivalence, DRC, LVS,
+mutants and coverage. It failed the record check alone, since the record
+rows of dcc_eco2 did not exist yet; they were written from that run. Power
+is 68.4587 mW against the goal of 68.4591 mW. The release run that would
+sign 1.5 off, and CI timed alone with the ECO 2 steps, have not run, so 1.5
+is not released. The README lists what is open.
+
 Release 1.4
 -----------
 
