@@ -19,8 +19,9 @@ slack (setup +38.9 ps at SS, hold +11.3 ps at FF), equivalence, DRC, LVS,
 mutants and coverage. It failed the record check alone, since the record
 rows of dcc_eco2 did not exist yet; they were written from that run. Power
 is 68.4587 mW against the goal of 68.4591 mW. The release run that would
-sign 1.5 off, and CI timed alone with the ECO 2 steps, have not run, so 1.5
-is not released. The README lists what is open.
+sign 1.5 off has not run, so 1.5 is not released. CI of commit 2d76c53,
+with the ECO 2 steps, ran alone on a fresh clone with an empty HOME: 26
+passed, 0 failed, in 1,522 s. The README lists what is open.
 
 Release 1.4
 -----------

@@ -163,3 +163,10 @@ Picture
 
 The six spares of cluster 016 and the rerouted nets, 1.4 left and 1.5 right.
 The whole layout is in img/dcc_route_r23.png.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 2d76c53 with an empty HOME and
+``build/`` a link to an empty folder, with nothing else running on the
+machine: ``26 passed, 0 failed``, exit 0 after 1,522 s.
