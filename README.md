@@ -91,7 +91,7 @@ which the figures below come. The starting utilization is still missed, as in 1.
 - Release 1.5 (ECO 2) is not signed off. Its sign-off in run R23 passed every check under the release
   bars but the record, whose rows (runs/signoff.csv) were written from that run afterwards. The release
   run (`make signoff`: 1.0 to 1.4 byte-identical, SIGNOFF PASS for dcc_spare and dcc_eco2, own checks and
-  the 1.5 views) and CI timed alone with the ECO 2 steps have not run. The 1.5 views (`make handoff`) and
+  the 1.5 views) has not run; CI of 2d76c53 ran alone, 26 passed in 1,522 s (R23). The 1.5 views (`make handoff`) and
   the 1.5 layout checks against the 1.4 lane data sheet were not run on this build.
 - ECO 2 changes 13 masks (M1 to M7, V1 to V6): the router takes each touched net anew, and three of the
   touched nets of 1.4 already ran on M5 to M7.
