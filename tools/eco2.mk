@@ -235,6 +235,12 @@ eco2-clock-leaf: $(ECO2_PNR)/6_final.def
 	  grep '^LEAF' $(ECO2_REPORTS)/leaf_$$name.log | sed "s/^/$$name /"; \
 	done
 
+# The clock gating checks at the gate enables by corner on sign-off's parasitics, as for 1.4. The
+# change touches no gate and no enable.
+.PHONY: eco2-gate-slack
+eco2-gate-slack: $(ECO2_PNR)/6_final.def
+	$(ECO2_REPORT_ENV) PNR_REPORT_DEF=$< $(OPENROAD) -no_splash -exit scripts/gate_enable_slack.tcl
+
 # PICTURE
 # The cluster and the nets of the change in 1.4 and 1.5, and the whole routed block.
 eco2-picture: $(SPARE_PNR)/6_final.def $(ECO2_PNR)/6_final.def
