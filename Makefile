@@ -23,7 +23,7 @@ help:
 	@echo "make grade-synth | grade-place | grade-layout | grade-bench | early-1250 | own-checks-1250 | handoff-1.2"
 	@echo "make lp-synth | lp-place | lp-layout | lp-equivalence | lp-early | own-checks-lp | power-split | handoff-1.3"
 	@echo "make spare-place | spare-layout | spare-early | spare-floorplan-check | spare-check | own-checks-spare | handoff-1.4"
-	@echo "make eco2-synth | eco2-gate-check | eco2-equivalence | eco2-layout | eco2-bench | own-checks-eco2 | handoff"
+	@echo "make eco2-synth | eco2-gate-check | eco2-equivalence | eco2-layout | eco2-bench | own-checks-eco2 | eco2-gate-slack | handoff"
 
 include tools/tools.mk
 -include model/model.mk
@@ -32,8 +32,8 @@ include tools/tools.mk
 # make signoff builds release 1.0 from the RTL to GDS, applies ECO 1 to its routed database
 # (release 1.1), builds the 1.25 GHz grade (release 1.2), the low-power build (release 1.3) and
 # its layout with spare cells (release 1.4) from the 1.1 sources, and applies ECO 2 in metal to the
-# routed 1.4 database (release 1.5). It checks that 1.0 to 1.4 are byte-identical to their released
-# files, signs off 1.4 and 1.5, runs the project's own checks of the targets that sign-off does not
+# routed 1.4 database (release 1.5). It checks that 1.0 to 1.5 are byte-identical to their released
+# files (1.5 since run R24), signs off 1.4 and 1.5, runs the project's own checks of the targets that sign-off does not
 # measure on both, and writes the hand-off views of 1.5. The sign-offs of 1.0 to 1.3 stand on their
 # byte-identical databases (runs/release_files.sha256).
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
@@ -112,8 +112,8 @@ release-signoff-dcc_eco2: | release-build
 	@$(call release_step,signoff-dcc_eco2,$(call release_signoff,$(ECO2_CONFIG)))
 
 # RELEASED FILES
-# The netlists, final DEFs and GDS of 1.0 to 1.4 against the sums of their releases (1.0 to 1.3
-# from run R18, 1.4 from run R22).
+# The netlists, final DEFs and GDS of 1.0 to 1.5 against the sums of their releases (1.0 to 1.3
+# from run R18, 1.4 from run R22, 1.5 from run R24).
 release-files-check:
 	sha256sum --strict -c runs/release_files.sha256
 

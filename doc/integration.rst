@@ -43,6 +43,9 @@ What changes for the integrator:
   every earlier release;
 * keep the spare map of 1.5 (doc/spare_map_1_5.rst) with the views. It marks
   the six spares that ECO 2 uses and lists the whole clusters left.
+* the lane data sheet of 1.4 (doc/lane_datasheet_1_4.rst) stands for 1.5:
+  measured again on the 1.5 layout, every figure at both corners equals
+  1.4's (run R24).
 
 Release 1.4
 -----------

@@ -1,8 +1,8 @@
 PORTICO-DCC releases
 ====================
 
-Release 1.5 (not signed off)
-----------------------------
+Release 1.5
+-----------
 
 Release 1.5 is release 1.4 with metal-only ECO 2: STATUS[3], records_lost,
 which is 1 once RECORDS_DROPPED has counted since the last core reset or
@@ -11,17 +11,44 @@ Register map and Queues). Nothing changes at the pins. The change is made
 on the routed 1.4 database with six spare cells of cluster 016 and metal
 alone (ECO notes, section ECO 2: records lost flag): no cell was added,
 removed, moved or resized, 14 nets were routed again, and 13 masks changed
-(M1 to M7, V1 to V6).
+(M1 to M7, V1 to V6). Its source is commit ae1c925. The runs that decided
+its form are in run R23 (runs/r23_eco2.rst).
 
-In run R23, sign-off of ``signoff/dcc_eco2.toml`` under the release bars
-passed 30 checks, among them frozen (10 items), goals (9), faults (2),
-slack (setup +38.9 ps at SS, hold +11.3 ps at FF), equivalence, DRC, LVS,
-mutants and coverage. It failed the record check alone, since the record
-rows of dcc_eco2 did not exist yet; they were written from that run. Power
-is 68.4587 mW against the goal of 68.4591 mW. The release run that would
-sign 1.5 off has not run, so 1.5 is not released. CI of commit 2d76c53,
-with the ECO 2 steps, ran alone on a fresh clone with an empty HOME: 26
-passed, 0 failed, in 1,522 s. The README lists what is open.
+Run R24 built it with ``make signoff`` from a clean checkout of that commit,
+with ``build/`` a link to an empty folder under /var/cache and an empty
+HOME, in 3,856 s on 15 cores (runs/r24_release_1_5.rst). It rebuilt 1.0 to
+1.4 byte-identical to their released files, built 1.5 with the same final
+DEF and GDS as R23, signed off 1.4 and 1.5 under the release bars, ran the
+own checks of both and wrote the 1.5 views. The sign-offs of 1.0 to 1.3 were
+not repeated: they stand on their byte-identical databases.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS dcc_spare: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dcc_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   dcc_eco2 frozen: base_layers, ports, pins, pin_order, outline and the layers
+                    V0, V7, M8, V8, M9: 0 changes against the 1.4 final DEF
+   dcc_eco2 goals:  cells added, removed, moved, resized 0; nets_rerouted 14
+                    (at most 14); power_mw 68.459 (at most 68.459 and 72.6)
+   dcc_eco2 faults: the sources without ECO 2 fail the bench; a moved filler
+                    fails frozen:base_layers
+
+Targets
+~~~~~~~
+
+The targets of 1.4 hold, with these figures of run R24: setup +38.9 ps
+(func, SS), hold +11.3 ps (shift, FF) and +11.9 ps (func, FF), power
+68.4587 mW, idle 2.3%, IR drop 2.42%, SLVT 2.5%, core_clk 297.5 to 331.7 ps
+with 34.2 ps of skew, lane insertion and spread as 1.4, the lane data sheet
+equal to 1.4's in every figure, mutants 29 of 30 and 18 of 20, lines and
+branches 100%, the LEF equal to 1.1's, and the views within 0.1 ps of the
+data sheet. The clock leaf of the spare flip-flop arrives 0.6 to 0.8 ps
+later at its other sinks at SS. The README gives the whole table. CI of
+commit 2d76c53, with the ECO 2 steps, ran alone on a fresh clone with an
+empty HOME: 26 passed, 0 failed, in 1,522 s (run R23).
 
 Release 1.4
 -----------

@@ -187,40 +187,6 @@ macros.
      - 22 tracks at global route (1.3)
      - 0 (deck)
      - 7,431 (1.3)
-
-Records:
-
-- ``r01_trial_synthesis.rst``: cells per unit and the table depth
-- ``r02_first_placement.rst``: the floorplan's figures and placed timing
-- ``r03_first_route.rst``: shift-mode hold and scan-enable slew
-- ``r04_first_signoff.rst``: the first whole sign-off, by class
-- ``r05_signoff.rst``: the sign-off of the frozen RTL's layout
-- ``r06_signoff_pass.rst``: the same layout with the directed bench, SIGNOFF PASS
-- ``r07_clean_checkout.rst``: the whole build and sign-off from a clean checkout
-- ``r08_clean_signoff.rst``: the same after the power-down fix, one testbench and
-  the two-round ECO, with the hand-off views
-- ``r09_release.rst``: release 1.0, after the frozen outline, the record latency
-  check and the shift exception on trace_ready
-- ``r10_eco1.rst``: ECO 1, the APB decode error, on the routed 1.0 database:
-  the runs that decided its form, the record run and the hand-off SPEF
-- ``r11_release_1_1.rst``: release 1.1, both configurations from a clean
-  checkout
-- ``r12_grade_trial.rst``: the 1.25 GHz grade's synthesis, placement with the
-  worst paths by unit, and first layout
-- ``r13_grade_signoff.rst``: the grade's first sign-off, worst paths before
-  and after, and the lane data sheet against 1.1
-- ``r14_release_1_2.rst``: release 1.2, the three configurations from a clean
-  checkout
-- ``r15_release_1_2_repeat.rst``: release 1.2 built again from a clean
-  checkout on a replacement machine
-- ``r16_lp_first.rst``: the low-power build's synthesis trials, first layout
-  and first sign-off
-- ``r17_lp_signoff.rst``: the low-power build's record run, its power split
-  against 1.1, the gate enables and the lane moves
-- ``r18_release_1_3.rst``: release 1.3, the four configurations from a clean
-  checkout
-- ``lane_moves_1_3.rst``: every lane figure of 1.3 that moves by more than
-  5 ps against 1.1, split into data path and capture clock (generated)
    * - R19
      - bde5d8b
      - tree trials on the 1.3 placement: root buffer behind every gate,
@@ -273,3 +239,68 @@ Records:
      - n/a (incremental route)
      - 0 (router), 0 (deck)
      - 7,275
+
+   * - R24
+     - ae1c925
+     - make signoff, clean checkout, release bars, dcc_spare and dcc_eco2
+       (release 1.5); 1.0 to 1.4 byte-identical to R18 and R22, 1.5 to R23;
+       own checks and 1.5 views passed
+     - +38.9 (1.5), +39.0 (1.4)
+     - 0
+     - +11.3 (1.5 and 1.4, shift, FF)
+     - n/a (incremental route, 1.5)
+     - 0 (router), 0 (deck)
+     - 7,275
+
+Records:
+
+- ``r01_trial_synthesis.rst``: cells per unit and the table depth
+- ``r02_first_placement.rst``: the floorplan's figures and placed timing
+- ``r03_first_route.rst``: shift-mode hold and scan-enable slew
+- ``r04_first_signoff.rst``: the first whole sign-off, by class
+- ``r05_signoff.rst``: the sign-off of the frozen RTL's layout
+- ``r06_signoff_pass.rst``: the same layout with the directed bench, SIGNOFF PASS
+- ``r07_clean_checkout.rst``: the whole build and sign-off from a clean checkout
+- ``r08_clean_signoff.rst``: the same after the power-down fix, one testbench and
+  the two-round ECO, with the hand-off views
+- ``r09_release.rst``: release 1.0, after the frozen outline, the record latency
+  check and the shift exception on trace_ready
+- ``r10_eco1.rst``: ECO 1, the APB decode error, on the routed 1.0 database:
+  the runs that decided its form, the record run and the hand-off SPEF
+- ``r11_release_1_1.rst``: release 1.1, both configurations from a clean
+  checkout
+- ``r12_grade_trial.rst``: the 1.25 GHz grade's synthesis, placement with the
+  worst paths by unit, and first layout
+- ``r13_grade_signoff.rst``: the grade's first sign-off, worst paths before
+  and after, and the lane data sheet against 1.1
+- ``r14_release_1_2.rst``: release 1.2, the three configurations from a clean
+  checkout
+- ``r15_release_1_2_repeat.rst``: release 1.2 built again from a clean
+  checkout on a replacement machine
+- ``r16_lp_first.rst``: the low-power build's synthesis trials, first layout
+  and first sign-off
+- ``r17_lp_signoff.rst``: the low-power build's record run, its power split
+  against 1.1, the gate enables and the lane moves
+- ``r18_release_1_3.rst``: release 1.3, the four configurations from a clean
+  checkout
+- ``lane_moves_1_3.rst``: every lane figure of 1.3 that moves by more than
+  5 ps against 1.1, split into data path and capture clock (generated)
+- ``r19_tree_trials.rst``: the clock tree trials on the 1.3 placement that
+  set the rules of 1.4
+- ``r20_spare_first.rst``: release 1.4's layout with spare cells, its
+  sign-off without a record row, and its figures
+- ``r21_release_attempt.rst``: the first release run of 1.4, stopped when the
+  kernel killed a sign-off for memory
+- ``r22_release_1_4.rst``: release 1.4, the five configurations from a clean
+  checkout
+- ``lane_moves_1_4_vs_1_3.rst``, ``lane_moves_1_4_vs_1_1.rst`` and
+  ``lane_moves_1_4_extraction.rst``: the lane figures of 1.4 that move by
+  more than 5 ps against 1.3, against 1.1, and from the reports' own
+  extraction to sign-off's, split into data path and capture clock
+  (generated)
+- ``r23_eco2.rst``: ECO 2 on the routed 1.4 database, the runs that decided
+  its form and its first sign-off
+- ``r24_release_1_5.rst``: release 1.5, dcc_spare and dcc_eco2 from a clean
+  checkout, with 1.0 to 1.4 rebuilt byte-identical
+- ``lane_datasheet_1_5_vs_1_4.rst``: the lane data sheet of 1.5 against
+  1.4's, pin by pin (generated)
