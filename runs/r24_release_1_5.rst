@@ -97,14 +97,53 @@ final DEF, GDS and netlist of 1.4 equal R22's. The files of 1.5:
 ================================ ================ ==============================
 File                             sha256 (R24)     Against
 ================================ ================ ==============================
-1.5 netlist (synth of the copy)  c017f73b9846058b first build of ECO 2
+1.5 netlist (synth of the copy)  c017f73b9846058b first recorded here
 1.5 final DEF                    ee43c0f9a9a6c0f6 equal to R23
 1.5 GDS                          639108d36f5a34cc equal to R23
-1.5 final netlist                c6bf19102b9fe444 first build of ECO 2
+1.5 final netlist                c6bf19102b9fe444 first recorded here
 ================================ ================ ==============================
 
 The four sums of 1.5 were added to runs/release_files.sha256 after this run,
 so that later release runs check 1.5 too.
+
+The change as built
+-------------------
+
+The build step of this run printed, for ECO 2 on the 1.4 database:
+
+.. code-block:: text
+
+   ECO 2: 6 spare cells in use: spare_016_ao22_0 spare_016_dff_0 spare_016_inv_0
+          spare_016_nand2_0 spare_016_nand2_1 spare_016_nand3_0
+   ECO 2: 6 spare cells connected, 14 nets to route
+   ECO 2: 0 router violations after detailed routing
+   ECO 2: 0 antenna violations
+   ECO 2: through the change setup 129.3 ps, hold 30.8 ps; 0 slew and 0 capacitance violations
+
+Connection lengths as the edit printed them, with the spare plan's SS delay
+for that length (ECO notes, section ECO 2: records lost flag), against 18 um
+and 44 ps:
+
+================================ ========= ========= ==========================
+Connection                       Length    SS delay  Against 18 um and 44 ps
+================================ ========= ========= ==========================
+dropped_n (_00883_) to NAND2 B   6.88 um   15 ps     within
+clear_n (net2994) to AO22 A2     10.88 um  25 ps     within
+clock leaf to the flip-flop      2.19 um   5 ps      within
+status_low (_15946_) to NAND3 A  16.55 um  38 ps     within
+status_high (_18537_) to NAND3 B 12.53 um  29 ps     within
+read_n (_30711_) to NAND2 B      8.78 um   20 ps     within
+nets inside the cluster          0.32 to   2 to 9 ps within
+                                 2.08 um
+last NAND2 to response_q[3]/D    49.06 um  119 ps    beyond; replaces the 52 um
+                                                     wire of 1.4
+================================ ========= ========= ==========================
+
+The 14 nets rerouted and the 13 masks changed (M1 to M7, V1 to V6) are
+those of R23, whose final DEF this run rebuilt byte for byte; sign-off's
+frozen check held V0, V7, M8, V8 and M9 unchanged. Sign-off's antenna check
+does not apply (the kit has no antenna rules); the router's antenna check
+found 0 violations.
 
 Own checks and hand-off
 -----------------------
