@@ -47,8 +47,8 @@ equal to 1.4's in every figure, mutants 29 of 30 and 18 of 20, lines and
 branches 100%, the LEF equal to 1.1's, and the views within 0.1 ps of the
 data sheet. The clock leaf of the spare flip-flop arrives 0.6 to 0.8 ps
 later at its other sinks at SS. The README gives the whole table. CI of
-commit 2d76c53, with the ECO 2 steps, ran alone on a fresh clone with an
-empty HOME: 26 passed, 0 failed, in 1,522 s (run R23).
+commit 270a382 ran alone on a fresh clone with an empty HOME: 26 passed, 0
+failed, in 815 s (run R24).
 
 Release 1.4
 -----------

@@ -230,9 +230,16 @@ img/dcc_route_r23.png, the whole routed block.
 
 .. image:: img/dcc_eco2_zoom_r23.png
 
-Not run
--------
+CI
+--
 
-The largest memory use was not measured in this run. CI was not run beside
-it; CI of commit 2d76c53, with the ECO 2 steps, ran alone in 1,522 s (run
-R23).
+After the run, ``.ci/run`` on a fresh clone of commit 270a382 (the record
+commit of this run, which holds ae1c925 with the eco2-gate-slack target,
+records and documents) with an empty HOME and ``build/`` a link to an empty
+folder, with nothing else running on the machine: ``26 passed, 0 failed``,
+exit 0 after 815 s (1,522 s in R23 on the earlier machine).
+
+Not measured
+------------
+
+The largest memory use was not measured in this run.
