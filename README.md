@@ -115,7 +115,7 @@ a link to a cache folder, and every stage reruns when the content of its inputs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, 26 steps in two lanes (`scripts/ci.sh`) in about 30 minutes (815 s alone on a fresh clone of 270a382 with an empty HOME, run R24), ending with `N passed, N failed` |
+| `make ci` | the test command of CI, 26 steps in two lanes (`scripts/ci.sh`) within about 30 minutes (815 s alone on a fresh clone of 270a382 with an empty HOME, run R24), ending with `N passed, N failed` |
 | `make bench`, `make bench-random` | every testbench run on the RTL, and again from random starts |
 | `make layout`, `make eco1-layout`, `make grade-layout`, `make lp-layout`, `make spare-layout` | layout of 1.0, 1.1, 1.2, 1.3 and 1.4 with their synthesis, into `build/pnr/`, `build/eco1/`, `build/g1250/`, `build/lp/` and `build/spare/` |
 | `make own-checks` (`-eco1`, `-1250`, `-lp`, `-spare`) | the project's own checks on the 1.0, 1.1, 1.2, 1.3 and 1.4 databases |
