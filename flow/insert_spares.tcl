@@ -209,18 +209,48 @@ foreach unit $spare_own_units {
   }
 }
 
-# A register still out of reach gets a cluster of its own beside it.
+# The nearest point outside every keep-out, where legalization puts a cell
+# that global placement left inside a macro.
+proc outside_keepouts {x y} {
+  foreach keepout $::keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - $::site_width}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + $::site_width}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $::row_height}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + $::row_height}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+# A register still out of reach gets a cluster of its own beside it. One that
+# lies inside a keep-out, where no cluster fits, is taken at the point where
+# legalization will put it.
 set added 0
+set moved_out 0
 foreach register $registers {
   lassign $register name x y
   if {![covered_by $sites $x $y]} {
     set site [fit_site $x $y]
     if {$site eq {} || ![covered_by [list $site] $x $y]} {
-      error "Spares: no cluster fits within reach of $name"
+      lassign [outside_keepouts $x $y] x y
+      incr moved_out
+      if {[covered_by $sites $x $y]} {
+        continue
+      }
+      set site [fit_site $x $y]
+      if {$site eq {} || ![covered_by [list $site] $x $y]} {
+        error "Spares: no cluster fits within reach of $name"
+      }
     }
     lappend sites $site
     incr added
   }
+}
+if {$moved_out} {
+  puts "Spares: $moved_out registers taken outside the keep-out that holds them"
 }
 
 # Clusters count from the south-west corner, row by row.
