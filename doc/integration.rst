@@ -375,12 +375,14 @@ Besides the lane window, the PHY owes the block the following.
   map has not been checked against the standard's tables.
 - The lane clocks run without a break. A lane clock that stops shows up as
   ALIGN_SLIPS and missing bursts.
+- The DQ words of one bus cycle reach the block at most 3 lane cycles apart on
+  the two DQ lanes.
 - The PHY reports, for one CK cycle of the bus, the number of lane clock
   cycles since each lane's reset ended for the words of that cycle. Software
   sets the DQ offsets from it (interface note, section Setting up). The report
   also gives how many CK the DQ words reach the block after the CA word of the
   same cycle. With its 24 table entries the block follows a read or write
-  latency plus that difference of up to 46 CK at the full bus rate.
+  latency plus that difference of 1 to 46 CK at the full bus rate.
 
 APB
 ---

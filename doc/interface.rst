@@ -238,8 +238,9 @@ CA reset sets every bank UNKNOWN.
   state.
 - MRW writes the mode-register shadow when MA is 1, 2, 3 or 22, and is
   otherwise ignored.
-- PDE and PDX change nothing in the decoder. The CA lane follows power-down by
-  itself (see Power-down).
+- PDE restarts the spacing checks (see Spacing checks), and PDX changes
+  nothing in the decoder. The CA lane follows power-down by itself (see
+  Power-down).
 
 Spacing checks
 ~~~~~~~~~~~~~~
@@ -260,22 +261,24 @@ wrapping, so commands 256 CK or more apart are not short.
      - the last ACT to the bank
      - a burst command to the same bank
    * - tRP
-     - the last PRE that closed the bank
+     - the last PRE that found the bank OPEN
      - an ACT to the same bank
    * - tRAS
      - the last ACT to the bank
-     - a PRE that closes the bank
+     - a PRE that finds the bank OPEN
    * - tCCD
      - the previous burst command, any bank
      - a burst command
 
 A short spacing gives a command record with the check's code, and the command
 is otherwise carried out. A check has no earlier command to measure from after
-a reset that set the bank UNKNOWN (tRCD, tRP, tRAS) or after the core reset
-(tCCD). The CA lane captures no words during power-down, so the checks also
-start afresh after a power-down. tRAS is checked against the ACT that opened
-the bank. A PRE of all banks is checked against each bank that it closes, and
-its record carries the bank field of the PRE word.
+a reset that set the bank UNKNOWN (tRCD, tRP, tRAS) or after the core reset or
+a CA reset (tCCD). Every PDE word ends all four references, whatever word
+follows it, and so does a gap in the CA word indices, so the checks start
+afresh after every power-down. tRAS is measured from the last ACT to the bank,
+an ACT to an OPEN bank included. A PRE of all banks is checked against each
+bank that it finds OPEN, and its record carries the bank field of the PRE
+word.
 
 A command that has several findings gives one command record, which carries
 the lowest code among them. Its counters count each finding (see Counters).
@@ -327,6 +330,13 @@ The bus time of a word on DQ lane n is ``t = index - DQn_OFFSET`` (mod 256).
 DQn_OFFSET lines the lane's indices up with the CA lane's, and the latency is
 added separately, so an offset contains no latency.
 
+L is the latency plus the DQ lanes' lag behind CA, in CK, counted from the
+ca_clk edge that captures the command to the dqN_clk edge that captures the
+burst's first word on the later DQ lane. The block follows every burst with
+an L of 1 CK or more, at any phase of the clocks. At an L of 0 or less the
+first pair pops before the command has its entry, and the burst is reported
+missing. In between, the outcome depends on the phase of core_clk.
+
 The core looks at the head words of both DQ FIFOs and pops at most one word a
 FIFO a cycle.
 
@@ -369,8 +379,9 @@ Allocate
   t_first, unless one of the cases below applies. While either DQ offset is
   stale or ``CTRL.check_en`` is 0, no entry is made and the conflict and full
   checks are skipped. The command then counts in BURSTS_UNCHECKED and gives
-  no record of its own. A burst command to a CLOSED bank gives its
-  CLOSED_BANK record in any case.
+  no BUS_CONFLICT or TABLE_FULL record. Its spacing and CLOSED_BANK records
+  are made as usual. A burst command to a CLOSED bank gives its CLOSED_BANK
+  record in any case and never counts in BURSTS_UNCHECKED.
 
 Conflict
   A new burst must start 2 to 127 words after every valid entry and after the
@@ -601,7 +612,8 @@ codeword, or has a corrected codeword while ``CTRL.record_corrected = 1``.
    * - 81:74
      - t_first
    * - 73:64
-     - Window index, 0 when the burst is outside the window
+     - Window index taken at decode, 0 when the burst was outside the window
+       at decode
    * - 63
      - Compared (in the window, entry valid, generation current)
    * - 62:55
@@ -646,10 +658,10 @@ A missing burst's record has bits 114 to 112 and 63 to 15 at 0.
      - 0
 
 Fields that a command lacks are 0. The row is the bank's open row for a burst
-command (0 when unknown), the new row for ACT, and 0 for PRE, REFAB and
-FORMAT. The bank is ca[7:4] of the command's first word. A FORMAT record
-carries the opcode and CA word index of the dropped command, the bank of a
-dropped ACT (else 0), and row and column 0.
+command (0 when the bank is not OPEN), the new row for ACT, and 0 for PRE,
+REFAB and FORMAT. The bank is ca[7:4] of the command's first word, REFAB's
+included. A FORMAT record carries the opcode and CA word index of the dropped
+command, the bank of a dropped ACT (else 0), and row and column 0.
 
 Queues
 ~~~~~~
@@ -943,8 +955,11 @@ trace_valid is low, so nothing changes at the trace port. Words on the DQ pins
 are not captured while the DQ clocks are stopped, and the words captured
 before the stop are discarded when the core restarts. The core restarts both
 when the level clears, and the DQ lanes capture again a few cycles later (see
-the plan, section Power and clock gating). The first data after an exit comes at
-least tXP plus WL (RL for a read) after PDX, and test=powerdown checks that it is captured.
+the plan, section Power and clock gating). The first data after an exit comes
+at least tXP plus WL (RL for a read) after PDX, and the DQ lanes capture every
+word from 6 CK (7.5 ns) after PDX on, at any phase of the clocks, counted from
+the ca_clk edge that captures PDX to the dqN_clk edge that captures the word.
+test=powerdown checks that the first data is captured.
 
 An APB access to a mapped address during power-down restarts the core clock
 and completes, with more wait states. An access to an unmapped address does
@@ -977,8 +992,10 @@ DQ lane n reset
 CA reset
   The CA lane captures nothing. All banks become UNKNOWN, a two-word command
   in progress is abandoned without a record, both stale flags are set, pending
-  entries are cleared and counted as unchecked, and the shadow is flushed. The
-  CA lane's power-down level clears.
+  entries are cleared and counted as unchecked, and the shadow is flushed. A
+  burst past its cycle -1 whose second pair is lost to the reset gives no
+  record. It has already counted in BURSTS_CHECKED at its match. The CA lane's
+  power-down level clears.
 
   After the reset ends, CA words are captured once the lane's reset
   synchronizer has released. Commands are decoded, burst commands count as
@@ -1071,6 +1088,9 @@ Where requests meet
    * - Command decoded in the cycle of an APB write to the MR shadow or a
        latency table
      - Old or new value. The order is free
+   * - Command decoded, or burst record built, in the cycle of an APB write
+       to TIMING or CTRL
+     - Old or new value of each field. The order is free
    * - DQn_OFFSET written with entries pending
      - The entries and a held burst are dropped without a record, the
        entries count in BURSTS_UNCHECKED, and the shadow is flushed

@@ -49,7 +49,8 @@ the record queues and out on the trace stream.
      - Capture of CA and CS, word index, power-down level and the lane's gate
    * - dcc_async_fifo (x3)
      - lane, core
-     - 8 entries, Gray pointers, two-flop synchronizers, registered head
+     - 16 entries on the DQ lanes and 8 on CA, Gray pointers, two-flop
+       synchronizers, registered head
    * - dcc_cmd_decoder
      - core_clk
      - Command decode, bank state, mode-register shadow, predictions,
@@ -91,10 +92,13 @@ Throughput and pipeline
 A BL16 burst takes two CK cycles of the bus, 2.5 ns. At 888.9 ps a core cycle,
 that is 2.8125 core cycles a burst, or 355.6 bursts per 1,000 core cycles at
 the full bus rate. The block accepts one burst every two core cycles (500 per
-1,000), 1.41 times the full rate. The workload run must report at least 355
-(the specification's throughput figure). Each lane pops one word a core cycle
-at most, and words arrive one a lane cycle, so the lanes set the pace and the
-pipeline has no stall.
+1,000), 1.41 times the full rate, because each DQ lane pops one word a core
+cycle and its 16-entry FIFO holds the leading lane's words while the two DQ
+lanes are up to 3 lane cycles apart (see Sizing). The capacity is measured
+with the lanes at one lane cycle per core cycle, core_clk at 800 MHz. The
+workload run must report at least 355 (the specification's throughput
+figure). At the nominal clocks words arrive one a lane cycle, slower than the
+core pops them, so the lanes set the pace and the pipeline has no stall.
 
 Cycles are counted from the cycle in which the burst's second pair of words
 leaves the FIFOs (cycle 0). Both DQ lanes of a burst pop together, so cycle 0
@@ -133,11 +137,11 @@ Sizing
 ------
 
 **Pending table.** An entry lives from the decode of its command until its
-first pair arrives, ``L = latency + d`` CK, where d is how much later the DQ
-words reach the core than the CA word of the same CK cycle (the PHY's lane
-delays and the FIFO crossing). At the full bus rate an entry is allocated each
-2 CK, so at most ``L/2 + 1`` entries are live, and a depth N covers
-``L <= 2(N - 1)``.
+first pair arrives, ``L = latency + d`` CK, where d is how much later the
+later DQ lane captures the words of a CK cycle than the CA lane captures its
+CA word (the PHY's lane delays). At the full bus rate an entry is allocated
+each 2 CK, so at most ``L/2 + 1`` entries are live, and a depth D covers
+``L <= 2(D - 1)``.
 
 ================ ==================================
 PENDING_DEPTH    Longest L covered at full rate
@@ -163,14 +167,37 @@ settings alone move the count by about half.
 The one-cycle loop kept 45 ps of slack in the synthesis estimate and passes at
 sign-off.
 
-**Lane FIFOs.** The core pops at 1.125 GHz and a lane writes at 0.8 GHz, so a
-FIFO that is being read does not fill. It holds only the words in flight
-through the pointer synchronizer and the registered head (about three core
-cycles) and those waiting for the other lane. When one DQ lane's clock stops,
-the other lane's FIFO reaches the slip level of six words through the
-synchronizer lag and can fill. Words dropped at a full FIFO are then counted as
-slips, so no word is lost without a count. A 16-entry FIFO would avoid the
-drops at a cost of about 6,000 cells, which the case does not justify.
+The shortest L is set by the decoder. It pops a CA word in the cycle in which
+the word reaches the head of its FIFO and makes the entry in the next cycle,
+and the table matches a first pair in that allocation cycle. CA and DQ words
+cross into the core through the same FIFO stages, so the first pair comes no
+earlier than the allocation cycle when the later DQ lane captures it at least
+one core cycle (0.889 ns, 0.71 CK) after the CA lane captured the command. The
+block therefore follows any L of 1 CK or more at every phase of the clocks. At
+an L of 0 or less the pair pops no later than the decode, before the entry
+exists, and the burst is reported missing.
+
+**Lane FIFOs.** The DQ words of one bus cycle reach the block at most N = 3
+lane cycles apart on the two DQ lanes (integration notes, section PHY). The
+lane that leads keeps its words in its FIFO until the other lane's words of
+the same bus times arrive. We size the DQ FIFOs at the highest rate that the
+core can take, one lane word per core cycle, which is also the rate at which
+the capacity is measured (core_clk at 800 MHz). A word is then seen on the
+read side about two cycles after its write, waits there up to N cycles for
+its partner, and its pop is seen on the write side about two cycles later.
+With the registered head and up to a cycle of phase on each crossing, the
+write side of the leading lane counts up to N + 7 words, 10 at N = 3. An
+8-entry FIFO fills and drops words, so the DQ FIFOs have 16 entries. The CA
+FIFO keeps 8, because the decoder takes its head in every cycle.
+
+The slip level stays at six words. At one lane word per core cycle the
+leading lane shows up to N + 3 words on the read side, six at N = 3, and its
+head is discarded only while the other lane has nothing to pair, so the slip
+level also keeps N at 3 or less. At the nominal clocks the core pops faster
+than the lanes write, and both counts are lower. When one DQ lane's clock
+stops, the other lane's FIFO reaches the slip level through the synchronizer
+lag and can fill. Words dropped at a full FIFO are then counted as slips, so
+no word is lost without a count.
 
 **Record queues.** With every burst failing at the full bus rate, burst records
 come at 0.356 a core cycle. Eight queue entries and the output and skid
@@ -283,24 +310,36 @@ the same length, test=workload and test=idle. Neither is measured yet.
   or any word with CS high. The gate is enabled when the level is clear, when
   the word just captured has CS high (so the exit word is written), or in
   reset. The PDE word itself is written before the gate closes.
-- dcc_power closes the core gate and drops dq_enable only while the
-  synchronized power-down level is set, the table is empty, the assembler holds
-  no word, every pipeline stage, both record queues and the output and skid
-  registers are empty with trace_valid low, no APB request is pending and no
-  domain is in reset. It reopens both as soon as any of these stops holding.
-- When the core gate reopens, both DQ FIFOs are flushed on the read side on
-  the second to fourth core edges. The words that a lane wrote after the core
-  clock stopped are then gone before the lane writes again. Kept, they carry
-  indices from before the stop, which after a long power-down wrap against
-  the new words and misalign the two lanes.
+- dcc_power closes the core gate only while the synchronized power-down level
+  is set, the table is empty, the assembler holds no word, every pipeline
+  stage, both record queues and the output and skid registers are empty with
+  trace_valid low, no APB request is pending and no domain is in reset. This
+  idle decision is registered and keeps the gate open while work drains. A
+  wake (the level clearing, an APB request or a reset) opens the gate in the
+  same cycle.
+- dq_enable is the core gate's state at the last core_clk edge. It falls only
+  once the core gate has held off an edge, and rises at the first edge that
+  the reopened gate passes.
+- Every fall of dq_enable is followed, when the core gate reopens, by a flush
+  of both DQ FIFOs on the read side on the second to fourth core edges. The
+  words that a lane wrote after the core clock stopped are then gone before
+  the lane writes again. Kept, they carry indices from before the stop, which
+  after a long power-down wrap against the new words and misalign the two
+  lanes.
 - scan_en forces the gates open.
 
-Waking from an exit takes the CA capture, two core_clk edges through the level
-synchronizer, the enable register and two lane edges through the DQ enable
-synchronizer. From the stage count that is about 6.4 ns plus up to a cycle
-of each clock for phase, an estimate. The first data after an exit comes at
-least tXP plus WL (RL for a read) after the PDX command, and test=powerdown checks with the
-first command at tXP that it is captured.
+Waking from an exit takes one ca_clk edge for the level to clear behind the
+PDX word, two core_clk edges through the level synchronizer, which open the
+core gate at once, and one more core_clk edge for dq_enable. dq_enable
+therefore rises 3.03 to 3.92 ns after the ca_clk edge that captures PDX. A
+DQ lane then takes two edges through its enable synchronizer and opens its
+gate for the next edge, whose word it writes at the edge after, so it
+captures every word on an edge more than 2.5 ns after dq_enable rises. Every
+DQ word from 6.42 ns (5.1 CK) after PDX on is thus captured at any phase, and
+the interface note gives 6 CK. The restart flush ends at the fourth core edge
+after the gate reopens, before the first new word, written at least 3.75 ns
+after dq_enable rises, can reach the read side. test=powerdown checks with the
+first command at tXP that the first data after an exit is captured.
 
 Floorplan
 ---------

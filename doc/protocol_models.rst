@@ -269,8 +269,9 @@ Decisions made in the models
   order, and the checker must agree with it (see bus order inversion).
 - A write to a bank whose row is UNKNOWN gets an entry outside the window
   and flushes.
-- A CA or DQ reset drops a held first pair, counted as unchecked, with no
-  record.
+- A CA or DQ reset drops a held first pair with no record. The block has
+  counted it in BURSTS_CHECKED at its match and does not count it in
+  BURSTS_UNCHECKED.
 - A read retired as missing gives a record only. A write retired as missing
   goes on to clear its valid bit at the SRAM stage.
 - An offset write clears the stale flag only while neither the DQ lanes nor
@@ -283,7 +284,8 @@ Assumptions and what the models leave out
 Both models assume that a command is decoded before the first pair of its
 burst is presented. The lane crossings and the PHY's pipelines do not
 guarantee this for a short WL, and if it fails the burst is reported missing.
-This is open and must be settled before the RTL is final.
+The block decodes in time when L, the latency plus the DQ lanes' lag behind
+CA, is 1 CK or more (interface note, section Framing).
 
 The command and burst model leaves out:
 
