@@ -79,8 +79,7 @@ reason = "four-phase request into the core, and the core-down flag and the refus
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.ack_q"]
-gated_by = ["u_apb.u_core_down_sync.sync_q"]
-reason = "four-phase acknowledge; its synchronizer is also cleared while the APB side sees the core down"
+reason = "four-phase acknowledge, whose synchronizer is cleared by the APB reset alone"
 
 [[crossing]]
 scheme = "qualified"
