@@ -167,7 +167,7 @@ eco2-xcheck: $(ECO2_DIR)/design.json
 # The spare check accepts the listed spares as connected and every other spare as in 1.4; the map
 # of 1.5 marks them and is written from the final DEF.
 .PHONY: eco2-spare-check eco2-spare-map eco2-spare-map-check eco2-scan-sim eco2-gate-enable-check \
-        eco2-layout-checks eco2-picture eco2-clock-leaf handoff
+        eco2-layout-checks eco2-picture eco2-clock-leaf handoff-1.5
 
 eco2-spare-check: $(ECO2_PNR)/6_final.def
 	python3 scripts/check_spares.py --def $< --settings $(SPARE_SETTINGS) --sites $(SPARE_SITES) --used $(ECO2_SPARES)
@@ -249,7 +249,7 @@ eco2-picture: $(SPARE_PNR)/6_final.def $(ECO2_PNR)/6_final.def
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl >$(ECO2_PNR)/logs/6_final.picture.log 2>&1
 
 # HAND-OFF VIEWS OF 1.5
-# make handoff writes them to build/handoff as for 1.4: the abstract equal to 1.1's in size and every
+# make handoff-1.5 writes them to build/handoff as for 1.4: the abstract equal to 1.1's in size and every
 # pin, the SPEF from the open extractor that sign-off runs, held to sign-off's total, and the
 # Liberty views timed on it. The functional SDC of the views takes the 1.5 crossing bound. The 1.1
 # abstract that the check compares with is written on its own from the 1.1 database, so that the
@@ -296,7 +296,7 @@ $(ECO2_HANDOFF)/views.done: $(ECO2_HANDOFF)/views.stamp
 	  --reference-lef $(ECO2_REFERENCE)/dcc.lef
 	@touch $@
 
-handoff: $(ECO2_REFERENCE)/dcc.lef $(ECO2_HANDOFF)/views.done
+handoff-1.5: $(ECO2_REFERENCE)/dcc.lef $(ECO2_HANDOFF)/views.done
 	python3 scripts/test_check_views_lef.py $(ECO2_REFERENCE)/dcc.lef
 	python3 scripts/test_check_views_lanes.py $(ECO2_HANDOFF) $(ECO2_PNR)/6_final.def $(ECO2_REPORTS)/lane_datasheet.rst
 

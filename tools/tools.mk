@@ -9,6 +9,7 @@ include tools/grade.mk
 include tools/lp.mk
 include tools/spare.mk
 include tools/eco2.mk
+include tools/eco3.mk
 
 .PHONY: floorplan place cts route final eco
 floorplan: pnr-floorplan
