@@ -271,3 +271,56 @@ equivalence                  Proves the edited netlist, less the spare cells
 
 ``eco2_spares.txt`` lists the six spares, and the spare check accepts
 exactly those as connected.
+
+ECO 3: power-down fixes and DQ FIFO depth
+=========================================
+
+Release 1.6 mends two faults of the 1.5 RTL that show around power-down and
+restores the capacity of one BL16 burst every two core cycles. Nothing changes
+at the pins. The DQ lane FIFOs grow, which no metal change can give, so the
+change is laid out anew with the 1.4 flow and its spare cells rather than
+edited into a routed database.
+
+What the patch changes
+----------------------
+
+``eco3.patch`` applies after ``eco1.patch`` and ``eco2.patch``, and make
+applies all three to a copy under ``build/eco3/src``.
+
+* ``rtl/dcc_power.sv``: ``dq_enable`` is the core gate's state at the last
+  core_clk edge (``gate_open_q``), so it falls only once the gate has held off
+  an edge, and the restart flush follows every fall. The registered idle
+  decision is ``keep_open_q``.
+* ``rtl/dcc_cmd_decoder.sv``: a PDE expires every spacing reference, as a gap
+  in the CA word indices does, so a power-down of any length restarts the
+  checks.
+* ``rtl/dcc_lane_dq.sv``, ``rtl/dcc_burst_assembler.sv`` and ``rtl/dcc.sv``:
+  the DQ FIFOs have 16 entries and their read levels five bits. The slip level
+  stays at six words (plan, section Sizing).
+* ``tb/dcc_model.sv`` and ``tb/dcc_tb.sv``: the model restarts its spacing
+  references at every PDE. The run powerdown goes on with two steps: 250
+  power-downs of 0 to 5 CK, each followed by a write and a read, with DQ1 two
+  and then three lane cycles behind DQ0, after which ALIGN_SLIPS must not have
+  moved and every burst must be checked; and ACTs, a read and a PDE followed
+  by power-downs of 256, 512, 255, 257 and 0 CK, after which a read and a PRE
+  that would be short against the ACTs give no record. ``+test=short_powerdown``
+  and ``+test=powerdown_spacing`` run them alone. ``+test=capacity`` runs with
+  core_clk at the lanes' 800 MHz (``+period_ns=1.25``): 1,000 reads back to
+  back at fixed phases with DQ0 one lane cycle after DQ1, then 3,000 reads,
+  writes and some wrong reads at the phases of its seed, with DQ1 up to three
+  lane cycles before or after DQ0. Every burst must be checked, with no missing
+  burst, no slip and no unexpected record. Sign-off's runs take the 0.8889 ns
+  core period, so ``make eco3-capacity`` runs it over a list of seeds.
+
+Each new step fails on the 1.5 RTL: ALIGN_SLIPS rises by 5 and 16 at the two
+settings of short power-downs, the read after a power-down of 256 CK gives a
+TRCD record, and the fixed capacity case loses 200 of its 1,000 bursts.
+
+The layout
+----------
+
+``make eco3-synth`` synthesizes the copy with the 1.3 script and constraints,
+and ``make eco3-layout`` lays it out in ``build/eco3/pnr`` with the 1.4
+settings (``flow/spare.tcl``), the pins of ``flow/pins.txt`` and new spare
+cells. The configuration ``signoff/dcc_eco3.toml`` keeps the die, ports, pins
+and pin order of 1.1.
