@@ -23,41 +23,44 @@ help:
 	@echo "make grade-synth | grade-place | grade-layout | grade-bench | early-1250 | own-checks-1250 | handoff-1.2"
 	@echo "make lp-synth | lp-place | lp-layout | lp-equivalence | lp-early | own-checks-lp | power-split | handoff-1.3"
 	@echo "make spare-place | spare-layout | spare-early | spare-floorplan-check | spare-check | own-checks-spare | handoff-1.4"
-	@echo "make eco2-synth | eco2-gate-check | eco2-equivalence | eco2-layout | eco2-bench | own-checks-eco2 | eco2-gate-slack | handoff"
+	@echo "make eco2-synth | eco2-gate-check | eco2-equivalence | eco2-layout | eco2-bench | own-checks-eco2 | eco2-gate-slack | handoff-1.5"
+	@echo "make eco3-synth | eco3-place | eco3-layout | eco3-equivalence | eco3-early | eco3-bench | eco3-capacity"
+	@echo "make eco3-floorplan-check | eco3-spare-check | eco3-wrap-test | own-checks-eco3 | ci-signoff-eco3 | eco3-fault-check | handoff"
 
 include tools/tools.mk
 -include model/model.mk
 
 # SIGN-OFF
-# make signoff builds release 1.0 from the RTL to GDS, applies ECO 1 to its routed database
-# (release 1.1), builds the 1.25 GHz grade (release 1.2), the low-power build (release 1.3) and
-# its layout with spare cells (release 1.4) from the 1.1 sources, and applies ECO 2 in metal to the
-# routed 1.4 database (release 1.5). It checks that 1.0 to 1.5 are byte-identical to their released
-# files (1.5 since run R24), signs off 1.4 and 1.5, runs the project's own checks of the targets that sign-off does not
-# measure on both, and writes the hand-off views of 1.5. The sign-offs of 1.0 to 1.3 stand on their
-# byte-identical databases (runs/release_files.sha256).
+# make signoff builds release 1.0 from the RTL to GDS, the 1.25 GHz grade (release 1.2), the
+# low-power build (release 1.3) and its layout with spare cells (release 1.4) from the 1.1 sources,
+# and release 1.6, the 1.5 sources with eco/eco3.patch, synthesized and laid out anew with the 1.4
+# flow. It checks that 1.0, 1.2, 1.3 and 1.4 are byte-identical to their released files, signs off
+# 1.6, runs the project's own checks of the targets that sign-off does not measure and the capacity
+# run of 1.6, and writes the hand-off views of 1.6. The sign-offs of 1.0 to 1.4 stand on their
+# byte-identical databases (runs/release_files.sha256). The layout stages of ECO 1 (release 1.1)
+# and ECO 2 (release 1.5) edit routed databases that 1.6 no longer builds on, so they stay out of
+# this run and of CI. Their rules and scripts are kept, and make signoff at commit ae1c925 rebuilt
+# 1.1 and 1.5 byte-identical (run R24).
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
-.PHONY: signoff own-checks own-checks-eco1 own-checks-1250 own-checks-lp own-checks-spare own-checks-eco2 power-ratio \
-        early early-1250 ci-signoff ci-signoff-eco1 ci-signoff-1250 ci-signoff-eco2 release-files-check
+.PHONY: signoff own-checks own-checks-eco1 own-checks-1250 own-checks-lp own-checks-spare own-checks-eco2 \
+        own-checks-eco3 power-ratio early early-1250 ci-signoff ci-signoff-eco1 ci-signoff-1250 \
+        ci-signoff-eco2 ci-signoff-eco3 release-files-check
 # A release run applies the release bars, under which nothing may stand open.
 SIGNOFF_FLAGS ?= --release
 
 # RELEASE RUN
-# The steps run as one parallel make in three lanes:
-# - the builds and the file check, then the own checks and the hand-off, one step after another
-# - the sign-off of dcc_spare
-# - the sign-off of dcc_eco2
+# The steps run as one parallel make in two lanes:
+# - the builds and the file check, then the capacity run, the own checks and the hand-off, one
+#   step after another
+# - the sign-off of dcc_eco3
 # Every step that runs make stays in the first lane. The stamps of the layouts and of the ECO copies
 # are rewritten through one fixed temporary file, so two makes that check the same stamp at once
 # can fail, or redo an ECO copy under a running sign-off.
-# Two sign-offs run at once at most. Each takes -j 8, so two already fill the 15 cores, and a
-# process of one sign-off reported a peak of 9.9 GB (the mutation step of dcc_eco1 in run R18).
-# No log gives the peak of a whole sign-off.
 RELEASE_DIR := $(BUILD)/release
 
 # configuration and its own-checks target, in the order of the summary
-RELEASE_CONFIGS := dcc_spare:own-checks-spare dcc_eco2:own-checks-eco2
-RELEASE_STEPS   := build release-files signoff-dcc_spare own-checks-spare signoff-dcc_eco2 own-checks-eco2 handoff
+RELEASE_CONFIGS := dcc_eco3:own-checks-eco3
+RELEASE_STEPS   := build release-files signoff-dcc_eco3 eco3-capacity own-checks-eco3 handoff
 
 # A step writes its log and its exit status to build/release and always succeeds towards make, so
 # that a failed step holds up no other. The summary reads the statuses.
@@ -74,17 +77,17 @@ release_signoff = MAKEFLAGS= $(SIGNOFF) run $(1) -j 8 $(SIGNOFF_FLAGS)
 
 # Synthesis of every build, then the layouts. The layouts of 1.2, 1.3 and 1.4 each run in a make of
 # their own that checks the stamp of the ECO copy, so no two of them are paired. A pair keeps going
-# when one of its builds fails. ECO 2 comes last, on the 1.4 database.
+# when one of its builds fails. 1.6 comes last, from a copy of its own.
 RELEASE_BUILD = status=0; \
   $(MAKE) --no-print-directory -k synth grade-synth lp-synth grade-rtl || status=1; \
   $(MAKE) --no-print-directory -k layout grade-layout || status=1; \
-  $(MAKE) --no-print-directory -k eco1-layout lp-layout || status=1; \
+  $(MAKE) --no-print-directory lp-layout || status=1; \
   $(MAKE) --no-print-directory spare-layout || status=1; \
-  $(MAKE) --no-print-directory eco2-synth eco2-gate-check || status=1; \
-  $(MAKE) --no-print-directory eco2-layout || status=1; \
+  $(MAKE) --no-print-directory eco3-synth || status=1; \
+  $(MAKE) --no-print-directory eco3-layout || status=1; \
   exit $$status
 
-RELEASE_MAKE_STEPS := $(addprefix release-,own-checks-spare own-checks-eco2 handoff)
+RELEASE_MAKE_STEPS := $(addprefix release-,eco3-capacity own-checks-eco3 handoff)
 
 .PHONY: release-run $(addprefix release-,$(RELEASE_STEPS))
 release-run: $(addprefix release-,$(RELEASE_STEPS))
@@ -99,21 +102,19 @@ $(RELEASE_MAKE_STEPS): release-%:
 release-release-files: | release-build
 	+@$(call release_step,release-files,$(MAKE) --no-print-directory release-files-check)
 
-# The reports of 1.4 and 1.5 read the parasitics of their sign-offs.
-release-own-checks-spare: | release-release-files release-signoff-dcc_spare
-release-own-checks-eco2: | release-own-checks-spare release-signoff-dcc_eco2
-release-handoff: | release-own-checks-eco2
+# The reports of 1.6 read the parasitics of its sign-off. The capacity run fills the first lane
+# while the sign-off runs.
+release-eco3-capacity: | release-release-files
+release-own-checks-eco3: | release-eco3-capacity release-signoff-dcc_eco3
+release-handoff: | release-own-checks-eco3
 
-# SIGN-OFF LANES
-release-signoff-dcc_spare: | release-build
-	@$(call release_step,signoff-dcc_spare,$(call release_signoff,$(SPARE_CONFIG)))
-
-release-signoff-dcc_eco2: | release-build
-	@$(call release_step,signoff-dcc_eco2,$(call release_signoff,$(ECO2_CONFIG)))
+# SIGN-OFF LANE
+release-signoff-dcc_eco3: | release-build
+	@$(call release_step,signoff-dcc_eco3,$(call release_signoff,$(ECO3_CONFIG)))
 
 # RELEASED FILES
-# The netlists, final DEFs and GDS of 1.0 to 1.5 against the sums of their releases (1.0 to 1.3
-# from run R18, 1.4 from run R22, 1.5 from run R24).
+# The netlists, final DEFs and GDS of 1.0, 1.2, 1.3, 1.4 and 1.6 against the sums of their releases
+# (1.0 to 1.3 from run R18, 1.4 from run R22, 1.6 from run R25).
 release-files-check:
 	sha256sum --strict -c runs/release_files.sha256
 
@@ -146,7 +147,7 @@ endef
 signoff:
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	@echo "release run: logs in $(RELEASE_DIR)"
-	+@$(MAKE) --no-print-directory -j 3 release-run; $(release_summary)
+	+@$(MAKE) --no-print-directory -j 2 release-run; $(release_summary)
 
 own-checks:
 	@status=0; \
@@ -250,6 +251,24 @@ own-checks-eco2:
 	$(MAKE) eco2-picture || status=1; \
 	exit $$status
 
+# The checks of 1.6 on its final layout, as for 1.4, with the lane data sheet compared with 1.4's
+# (which 1.5 equals), the wrap of RECORDS_DROPPED, and the check that the sign-off fault follows
+# eco/eco3.patch.
+own-checks-eco3:
+	@status=0; \
+	$(MAKE) eco3-layout-checks || status=1; \
+	$(MAKE) eco3-scan-sim || status=1; \
+	$(MAKE) power-ratio CONFIG=$(ECO3_CONFIG) POWER_DIR=$(BUILD)/signoff/eco3 || status=1; \
+	$(MAKE) eco3-floorplan-check || status=1; \
+	python3 scripts/check_shift_exceptions.py --netlist $(ECO3_PNR)/6_final.v || status=1; \
+	$(MAKE) eco3-spare-check ECO3_SPARE_CHECK_DEF=$(ECO3_PNR)/6_final.def || status=1; \
+	$(MAKE) eco3-gate-check || status=1; \
+	$(MAKE) eco3-clock-depth || status=1; \
+	$(MAKE) eco3-wrap-test || status=1; \
+	$(MAKE) eco3-fault-check || status=1; \
+	$(MAKE) eco3-picture || status=1; \
+	exit $$status
+
 .PHONY: layout-checks-eco1 eco-picture
 layout-checks-eco1: $(BUILD)/eco1/pnr/6_final.def
 	@mkdir -p $(ECO_REPORTS)
@@ -287,6 +306,9 @@ ci-signoff-1250: grade-rtl
 
 ci-signoff-eco2: eco2-rtl
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco2
+
+ci-signoff-eco3: eco3-rtl
+	$(SIGNOFF) run $(ECO3_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco3
 
 early: $(BUILD)/pnr/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early

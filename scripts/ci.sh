@@ -24,19 +24,25 @@ step() {
 compile_lock=$results/compile.lock
 
 # BASE LANE
-# Release 1.0, and the checks that read only committed files.
+# Release 1.0, the checks that read only committed files, and release 1.6, whose copy of the
+# sources no step of the other lane touches.
 base() {
     step signoff-function flock "$compile_lock" make ci-signoff
     step flow-to-placement make place
     step equivalence make equivalence
     step signoff-early make early
     step floorplan-targets make checks
-    step eco1-decode python3 scripts/check_eco_decode.py
     step grade-constraints make grade-sdc-check
     step lp-constraints make lp-sdc-check
-    step eco2-gate-plan make eco2-gate-check-test
-    step eco2-wrap make eco2-wrap-test
-    step signoff-function-eco2 flock "$compile_lock" make ci-signoff-eco2
+    step eco3-fault-patch make eco3-fault-check
+    step flow-to-placement-eco3 make eco3-place
+    step equivalence-eco3 make eco3-equivalence
+    step signoff-early-eco3 make eco3-early
+    step floorplan-eco3 make eco3-floorplan-check
+    step spare-check-eco3 make eco3-spare-check
+    step capacity-eco3 make eco3-capacity
+    step wrap-eco3 make eco3-wrap-test
+    step signoff-function-eco3 flock "$compile_lock" make ci-signoff-eco3
 }
 
 # DERIVED LANE
