@@ -53,6 +53,42 @@ dcc_eco1,setup_slack_ns,0.046889
 dcc_eco1,synth_cells,41379
 dcc_eco1,timed_endpoints,48988
 dcc_eco1,wire_length_um,439182
+dcc_eco2,bench_bursts_per_kcycle,355
+dcc_eco2,bench_idle_end_ns,10925
+dcc_eco2,bench_idle_start_ns,925
+dcc_eco2,bench_workload_end_ns,10725
+dcc_eco2,bench_workload_start_ns,725
+dcc_eco2,cell_area_um2,7274.88
+dcc_eco2,core_area_um2,34670.8
+dcc_eco2,die_area_um2,36633.4
+dcc_eco2,excepted_endpoints,9556
+dcc_eco2,exceptions,37
+dcc_eco2,hold_slack_ns,0.011317
+dcc_eco2,max_delays_ns,2.1389
+dcc_eco2,period_ns,0.8889
+dcc_eco2,power_mw,68.4587
+dcc_eco2,setup_slack_ns,0.038937
+dcc_eco2,synth_cells,33087
+dcc_eco2,timed_endpoints,51534
+dcc_eco2,wire_length_um,382383
+dcc_eco3,bench_bursts_per_kcycle,355
+dcc_eco3,bench_idle_end_ns,10925
+dcc_eco3,bench_idle_start_ns,925
+dcc_eco3,bench_workload_end_ns,10725
+dcc_eco3,bench_workload_start_ns,725
+dcc_eco3,cell_area_um2,7991.97
+dcc_eco3,core_area_um2,34670.8
+dcc_eco3,die_area_um2,36633.4
+dcc_eco3,excepted_endpoints,9574
+dcc_eco3,exceptions,35
+dcc_eco3,hold_slack_ns,0.005876
+dcc_eco3,max_delays_ns,2.1389
+dcc_eco3,period_ns,0.8889
+dcc_eco3,power_mw,69.1415
+dcc_eco3,setup_slack_ns,0.043406
+dcc_eco3,synth_cells,35214
+dcc_eco3,timed_endpoints,57356
+dcc_eco3,wire_length_um,421319
 dcc_lp,bench_bursts_per_kcycle,355
 dcc_lp,bench_idle_end_ns,10925
 dcc_lp,bench_idle_start_ns,925
@@ -89,21 +125,3 @@ dcc_spare,setup_slack_ns,0.038951
 dcc_spare,synth_cells,32520
 dcc_spare,timed_endpoints,51532
 dcc_spare,wire_length_um,382322
-dcc_eco2,bench_bursts_per_kcycle,355
-dcc_eco2,bench_idle_end_ns,10925
-dcc_eco2,bench_idle_start_ns,925
-dcc_eco2,bench_workload_end_ns,10725
-dcc_eco2,bench_workload_start_ns,725
-dcc_eco2,cell_area_um2,7274.88
-dcc_eco2,core_area_um2,34670.8
-dcc_eco2,die_area_um2,36633.4
-dcc_eco2,excepted_endpoints,9556
-dcc_eco2,exceptions,37
-dcc_eco2,hold_slack_ns,0.011317
-dcc_eco2,max_delays_ns,2.1389
-dcc_eco2,period_ns,0.8889
-dcc_eco2,power_mw,68.4587
-dcc_eco2,setup_slack_ns,0.038937
-dcc_eco2,synth_cells,33087
-dcc_eco2,timed_endpoints,51534
-dcc_eco2,wire_length_um,382383
