@@ -262,12 +262,27 @@ own-checks-eco3:
 	$(MAKE) eco3-floorplan-check || status=1; \
 	python3 scripts/check_shift_exceptions.py --netlist $(ECO3_PNR)/6_final.v || status=1; \
 	$(MAKE) eco3-spare-check ECO3_SPARE_CHECK_DEF=$(ECO3_PNR)/6_final.def || status=1; \
+	$(MAKE) eco3-spare-map-check || status=1; \
 	$(MAKE) eco3-gate-check || status=1; \
 	$(MAKE) eco3-clock-depth || status=1; \
 	$(MAKE) eco3-wrap-test || status=1; \
 	$(MAKE) eco3-fault-check || status=1; \
 	$(MAKE) eco3-picture || status=1; \
 	exit $$status
+
+# SPARE MAP OF 1.6
+# Written from the final layout of 1.6 into doc/spare_map_1_6.rst and committed. The check fails
+# when the committed map differs from what the layout gives.
+.PHONY: eco3-spare-map eco3-spare-map-check
+eco3-spare-map: $(ECO3_PNR)/6_final.def
+	python3 scripts/spare_map.py --def $< --settings $(ECO3_SETTINGS) --sites $(ECO3_SITES) --release 1.6 \
+	  --source $< -o doc/spare_map_1_6.rst
+
+eco3-spare-map-check: $(ECO3_PNR)/6_final.def
+	@mkdir -p $(ECO3_REPORTS)
+	python3 scripts/spare_map.py --def $< --settings $(ECO3_SETTINGS) --sites $(ECO3_SITES) --release 1.6 \
+	  --source $< -o $(ECO3_REPORTS)/spare_map.rst
+	diff -u doc/spare_map_1_6.rst $(ECO3_REPORTS)/spare_map.rst
 
 .PHONY: layout-checks-eco1 eco-picture
 layout-checks-eco1: $(BUILD)/eco1/pnr/6_final.def
