@@ -37,13 +37,29 @@ dict for {port name} $clock_root_gates {
 # gate. Where gate_direct_span is set, a gate whose registers lie within that
 # half perimeter of it drives them itself instead, sized by the span, and its
 # net is kept from the tree builder while the trees are built.
+# lane_gate_direct_span, where set, replaces the span for the gates behind a
+# lane root gate, whose registers spend the lane's spread budget: a gate with
+# a tree is a buffer later than the lane's other registers. A gate wider than
+# every size in gate_direct_sizes takes the last.
 set kept_nets {}
 if {$gate_direct_span > 0} {
   set root_gates [dict values $clock_root_gates]
+  set lane_clock_nets {}
+  if {[info exists lane_gate_direct_span]} {
+    foreach {port name} $clock_root_gates {
+      if {$port ne "core_clk"} {
+        lappend lane_clock_nets [[[[block] findInst $name] findITerm GCLK] getNet]
+      }
+    }
+  }
   set direct 0
   foreach inst [[block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $root_gates} {
       continue
+    }
+    set span_limit $gate_direct_span
+    if {[[$inst findITerm CLK] getNet] in $lane_clock_nets} {
+      set span_limit $lane_gate_direct_span
     }
     set net [[$inst findITerm GCLK] getNet]
     set box [$inst getBBox]
@@ -59,14 +75,19 @@ if {$gate_direct_span > 0} {
       set y1 [expr {max($y1, [$box yMax])}]
     }
     set span [microns [expr {$x1 - $x0 + $y1 - $y0}]]
-    if {$span > $gate_direct_span} {
+    if {$span > $span_limit} {
       continue
     }
+    set sized 0
     foreach {limit master} $gate_direct_sizes {
       if {$span <= $limit} {
         $inst swapMaster [[ord::get_db] findMaster $master]
+        set sized 1
         break
       }
+    }
+    if {!$sized} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $gate_direct_sizes end]]
     }
     $net setDoNotTouch 1
     lappend kept_nets $net
