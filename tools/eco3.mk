@@ -12,7 +12,7 @@ ECO3_SYNTH    := $(ECO3_DIR)/synth/dcc_synth.v
 ECO3_PNR      := $(ECO3_DIR)/pnr
 ECO3_REPORTS  := $(ECO3_PNR)/reports
 ECO3_CONFIG   := signoff/dcc_eco3.toml
-ECO3_SETTINGS ?= $(SPARE_SETTINGS)
+ECO3_SETTINGS := flow/eco3.tcl
 ECO3_SITES    := $(ECO3_PNR)/spare_sites.txt
 ECO3_FAULT    := signoff/faults/eco3_without_rtl.patch
 
@@ -61,8 +61,9 @@ $(ECO3_SYNTH): $(ECO3_DIR)/synth/inputs.sha256
 eco3-synth: $(ECO3_SYNTH)
 
 # LAYOUT
-# The base flow on the 1.6 netlist with the pins, constraints and spare cells of 1.4. A settings
-# file of 1.6 may read flow/spare.tcl in turn, so that file stays among the stage inputs.
+# The base flow on the 1.6 netlist with the pins, constraints and spare cells of 1.4, and the
+# settings of 1.6 (flow/eco3.tcl), which read flow/spare.tcl in turn, so that file stays among the
+# stage inputs. The spare check and map read the spare plan from flow/spare.tcl.
 ECO3_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO3_PNR) PNR_NETLIST=$(ECO3_SYNTH) \
   PNR_SDC=$(LP_SDC) PNR_SHIFT_SDC=$(LP_SHIFT_SDC) PNR_GRADE_SETTINGS=$(ECO3_SETTINGS) \
   PNR_GRADE_INPUTS="$(SPARE_SETTINGS) $(LP_SETTINGS) $(LP_PINS)" PNR_PLACE_SOURCE=3_3_spares \
@@ -165,7 +166,7 @@ ECO3_SPARE_CHECK_DEF ?= $(ECO3_PNR)/3_place.def
         eco3-picture eco3-gate-slack handoff
 
 eco3-spare-check:
-	python3 scripts/check_spares.py --def $(ECO3_SPARE_CHECK_DEF) --settings $(ECO3_SETTINGS) --sites $(ECO3_SITES)
+	python3 scripts/check_spares.py --def $(ECO3_SPARE_CHECK_DEF) --settings $(SPARE_SETTINGS) --sites $(ECO3_SITES)
 
 # FLOORPLAN
 # The outline is 1.1's, and the 16-entry FIFOs raise the starting utilization to near the lower
