@@ -275,12 +275,12 @@ own-checks-eco3:
 # when the committed map differs from what the layout gives.
 .PHONY: eco3-spare-map eco3-spare-map-check
 eco3-spare-map: $(ECO3_PNR)/6_final.def
-	python3 scripts/spare_map.py --def $< --settings $(ECO3_SETTINGS) --sites $(ECO3_SITES) --release 1.6 \
+	python3 scripts/spare_map.py --def $< --settings $(SPARE_SETTINGS) --sites $(ECO3_SITES) --release 1.6 \
 	  --source $< -o doc/spare_map_1_6.rst
 
 eco3-spare-map-check: $(ECO3_PNR)/6_final.def
 	@mkdir -p $(ECO3_REPORTS)
-	python3 scripts/spare_map.py --def $< --settings $(ECO3_SETTINGS) --sites $(ECO3_SITES) --release 1.6 \
+	python3 scripts/spare_map.py --def $< --settings $(SPARE_SETTINGS) --sites $(ECO3_SITES) --release 1.6 \
 	  --source $< -o $(ECO3_REPORTS)/spare_map.rst
 	diff -u doc/spare_map_1_6.rst $(ECO3_REPORTS)/spare_map.rst
 
