@@ -36,6 +36,10 @@ an APB reset is dropped at the first apb_clk edge in reset, and one that
 starts in reset first reads them two edges after its start, when the reset
 has cleared them.
 
+The clocks start once the run has set their starting phases, which happens
+at time 0. Only ``+test=short_powerdown`` and ``+test=capacity`` choose
+phases of their own, and the other runs start with the bench's default phases.
+
 The first access of each run (an ID read) starts in the third apb_clk cycle
 after core_rst_n rises. The interface note allows it to end with pslverr and
 no effect, so the bench then reads ID again.
@@ -46,7 +50,12 @@ Runs
 Each run is one plusargs entry, ``+test=NAME``. A run passes when its last
 line is BENCH PASS. Every run ends with a check of all counters and STATUS.
 The sign-off takes at most twelve runs, so the directed steps (see Directed
-steps) run inside the runs of their subject.
+steps) run inside the runs of their subject. The capacity test runs outside
+the sign-off (see Capacity).
+
+The bench of release 1.6 comes with eco/eco3.patch, which applies after the
+1.1 and 1.5 patches to a copy under ``build/eco3/src``, and ``make
+eco3-bench`` runs the twelve runs there.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +81,8 @@ steps) run inside the runs of their subject.
      - F5, F11, R1, R4, R5
    * - apb_resets
      - APB writes from 3 cycles before to 3 after each APB and core reset
-       edge, after odd and even access counts.
+       edge, after odd and even access counts, then the decode steps (see
+       Release 1.1).
      - F8
    * - ecc
      - Every DBI and link ECC mode, single and double errors in data and
@@ -98,12 +108,13 @@ steps) run inside the runs of their subject.
      - F7, R6
    * - backpressure
      - The faulty stream with trace_ready low and random, drops and merges,
-       then record_limits.
+       then record_limits and the records lost steps (see Release 1.5).
      - F7, R2
    * - powerdown
      - Exit swept 1 to 30 CK after entry, with a read in flight, with
        trace_ready low and a record waiting, APB access with the gates
-       closed, then lane_stop, dq_restart, exit_skew and apb_powerdown.
+       closed, then lane_stop, dq_restart, exit_skew, apb_powerdown,
+       short_powerdowns and spacing_across_powerdown.
      - F6, R2, R3
    * - modes
      - registers first, then latencies by MRW and by table load, a core
@@ -169,13 +180,13 @@ model leaves a field free (drop and merge counts).
   codeword, and 64 RD16 read them back with an error at another position, so
   that over the reads each codeword has its error at every data position
   once. Every read must be compared and match.
-- ``record_limits`` (backpressure, last). 300 corrected records are sent with
-  trace_ready low. The records kept must be the first ones, in order, the
-  drop field must read 255 once and 0 elsewhere, and RECORDS_DROPPED must be
-  exact. 600 CLOSED_BANK records follow with trace_ready toggling, where
-  every gap must be carried in the next merged field and RECORDS_MERGED must
-  be exact. Of 20 spaced command records sent with trace_ready low, 5 or 6
-  must be kept.
+- ``record_limits`` (backpressure, before the records lost steps). 300
+  corrected records are sent with trace_ready low. The records kept must be
+  the first ones, in order, the drop field must read 255 once and 0
+  elsewhere, and RECORDS_DROPPED must be exact. 600 CLOSED_BANK records
+  follow with trace_ready toggling, where every gap must be carried in the
+  next merged field and RECORDS_MERGED must be exact. Of 20 spaced command
+  records sent with trace_ready low, 5 or 6 must be kept.
 - ``reset_edges`` (resets, after the counter check). With DQ1's words two
   cycles after DQ0's, the bench applies each lane reset, both DQ lane resets
   3.3 ns apart and core resets of 3.0 to 18.9 ns. The offsets are written at
@@ -213,12 +224,44 @@ model leaves a field free (drop and merge counts).
   with the lanes in step, which never failed. We dropped it to keep
   powerdown short, because the other power-down steps already exit with the
   lanes in step.
-- ``apb_powerdown`` (powerdown, last). Strings of back-to-back APB accesses
-  (psel held high from one to the next) run while the gates close and while
-  they are closed, over ten power-down rounds. Each read is checked, STATUS
-  must show the power-down level alone, and checked reads follow each exit.
+- ``apb_powerdown`` (powerdown, after exit_skew). Strings of back-to-back
+  APB accesses (psel held high from one to the next) run while the gates
+  close and while they are closed, over ten power-down rounds. Each read is
+  checked, STATUS must show the power-down level alone, and checked reads
+  follow each exit.
+- ``short_powerdowns`` (powerdown, after apb_powerdown, alone as
+  ``+test=short_powerdown``). 250 power-downs of 0 to 5 CK are made, each a
+  PDE, 0 to 5 words with CS low and a PDX. 6 CK after each PDX a WR16 goes to
+  bank 0, followed by a RD16 of the same column. The step runs at two fixed
+  phase settings, with DQ1's words two lane cycles behind DQ0's (first edges
+  of core_clk, DQ0, DQ1 and CA at 185, 93, 510 and 992 ps) and then three
+  behind (744, 839, 337 and 821 ps). The bench reaches each setting by
+  stretching one low phase of each clock (``move_phases``), and run alone
+  the step starts at the first setting from time 0. No lane clock stops, so
+  at each setting ALIGN_SLIPS and MISSING_BURSTS must not move and
+  BURSTS_CHECKED must rise by exactly 500. Both settings run before the step
+  fails. On the 1.5 RTL ALIGN_SLIPS rises by 5 and by 16 (4 and 18 inside
+  powerdown).
+- ``spacing_across_powerdown`` (powerdown, last, alone as
+  ``+test=powerdown_spacing``). TIMING is set to 0x14281E1E (tRCD and tRP
+  30 CK, tRAS 40 CK, tCCD 20 CK) and CTRL to 0x0D. Each case places ACTs to
+  banks 1 and 2 (row 1), a RD16 to bank 3 and a PDE, followed by a
+  power-down of 256, 512, 255, 257 or 0 CK (a PDE followed at once by the
+  PDX). 7 CK after the PDX come a RD16 to bank 1 and a PRE of bank 2, which
+  would be short against the ACTs (tRCD, tRAS), and a read 3 CK later. The
+  checks must start afresh at the PDE and be live again after the exit, so
+  the last read must give exactly one TCCD record and TIMING_VIOLATIONS must
+  rise by exactly 1 in each case. Banks 1 and 2 are precharged at least
+  70 CK before each case. The model restarts its spacing references (the
+  last ACT and PRE of each bank and the last burst command) at every PDE. On
+  the 1.5 RTL the 256 CK case gives a TRCD record for the RD16, and the step
+  stops at that first wrong record. The 512 and 0 CK cases failed there too
+  when run in other orders. The 255 and 257 CK cases, which leave a gap in
+  the CA word indices, pass on both RTLs.
 
-Each step was seen to fail on at least one of the sign-off's mutants. The
+Each step up to apb_powerdown was seen to fail on at least one of the
+sign-off's mutants. No mutant result is recorded for short_powerdowns and
+spacing_across_powerdown, which fail on the 1.5 RTL as given above. The
 exit_skew entry comes from replaying each mutant of the mutant run below with
 ``+test=exit_skew`` and counts only failures inside its sweep (mutants 104,
 105, 106 and 108 of that run).
@@ -254,6 +297,81 @@ exit_skew entry comes from replaying each mutant of the mutant run below with
    * - apb_powerdown
      - one bit of the CA FIFO's read data
 
+Capacity
+--------
+
+The block must take one BL16 burst every two core cycles with core_clk at
+the lanes' 800 MHz and the DQ lanes up to three lane cycles apart (plan,
+Throughput and pipeline). The capacity test, ``+test=capacity``, checks this
+at ``+period_ns=1.25`` and fails at once at any other period, so it is not one
+of the sign-off's twelve runs, which take 0.8889 ns. ``make eco3-capacity``
+runs the workload at 1.25 ns, which reports its bursts per 1,000 core cycles,
+and then the capacity test at 16 seeds (2, 6, 13, 16, 34, 36, 42, 43, 46, 56,
+63, 64, 127, 133, 134 and 174), each judged by the bench's pass rule. The
+release run and CI run it.
+
+The test has two parts:
+
+- Fixed phases from time 0, with first edges of core_clk, DQ0, DQ1 and CA at
+  642, 1,206, 96 and 103 ps. DQ0's words come one lane cycle after DQ1's, and
+  CA one lane cycle before DQ1. With MR1 at 0xB0, MR2 at 0x0B, MR3 at 0x20
+  and MR22 at 0xF0, 1,000 RD16 run back to back, one every 2 CK, to banks 0
+  to 3.
+- After a reset of every domain, core and lane phases drawn from the seed,
+  with DQ1's words between three lane cycles before and three after DQ0's,
+  measured in time at the pins. The traffic is 3,000 reads, writes and about
+  5% wrong reads at one burst every two core cycles (``full_rate(3000, 5)``).
+
+In each part BURSTS_CHECKED must rise by exactly the number of bursts, and
+MISSING_BURSTS, ALIGN_SLIPS, unexpected records and missed records must all
+stay at 0. The bench tallies wrong records to the end of a part instead of
+stopping at the first, and both parts run before the test fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - 1.5 RTL
+     - 1.6 RTL
+   * - Fixed phases
+     - fails at every seed (MISSING_BURSTS 200, ALIGN_SLIPS 278)
+     - passes
+   * - Phases of the seed, 200 seeds
+     - 109 fail: 0 of 60 seeds below 1 lane cycle apart, 45 of 76 between
+       1 and 2, and 64 of 64 at 2 or more
+     - all pass
+   * - ``make eco3-capacity``
+     -
+     - all 16 seeds pass. The workload retires 4,000 bursts in 7,998 core
+       cycles and reports 499 bursts per 1,000
+
+The workload's figure is 500 less the one count that rounding takes away
+(see Release 1.2). The record latency allowance is kept, one lane period plus
+14 core periods from the capture of the later DQ lane's last word, which is
+18.750 ns at 1.25 ns. The worst latency over the 200 seeds was 18.740 ns, so
+the margin is 10 ps.
+
+The 1.6 bench has these known gaps:
+
+- At one lane cycle per core cycle the block cannot absorb a change of lane
+  phases in traffic. With core_clk at 800 MHz, a change of phases and offsets
+  in mid-run lost every burst (BURSTS_CHECKED 0 of 1,000, ALIGN_SLIPS 2,776),
+  so each phase setting of the capacity test starts from reset. At the
+  nominal clocks the core pops faster than the lanes write, and such a
+  backlog drains.
+- The count of words dropped at a full DQ FIFO is reached by no test (see
+  Coverage and mutants).
+- The record latency at 1.25 ns has only the small margin given above.
+- The three lane cycles of separation are measured in time at the pins. An
+  earlier version of the capacity test drew the DQ lane delays as whole lane
+  cycles from 0 to 3 with independent phases, which allowed a little more than
+  three lane cycles, and 2 of its 60 seeds failed on the 1.6 RTL with no
+  burst checked.
+- The model does not expire its spacing references at a gap in the CA word
+  indices, as the RTL does. No test drives such a gap except through a
+  power-down.
+
 Results
 -------
 
@@ -270,6 +388,13 @@ Adding exit_skew to powerdown raised that run's simulated time from 35.6 to
 41.5 us and its instruction count from 1.91 to 2.17 billion (14%), about
 0.06 s on the RTL. We measured this on two builds of the same kind, one with
 the testbench before the change.
+
+The table keeps the figures of commit be35b23. The present bench is that of
+release 1.6, judged in run R25, the first sign-off of 1.6 (``signoff run
+signoff/dcc_eco3.toml``). There the bench check passes 19 of 19 items and the
+gate-level check 24 of 24. With short_powerdowns and spacing_across_powerdown
+the powerdown run takes about 2.0 s instead of 1.0 s (79.6 us simulated
+instead of 41.5 us), well inside the sign-off's 40 s for all runs together.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +555,14 @@ are listed under Directed steps. The same three survive as before.
   At the speed of the workload run (13 us of full-rate traffic in 0.2 to
   0.35 s on the RTL, 1.2 to 3.1 s on the netlists) that is 5 to 9 s on the
   RTL and 30 to 80 s on a netlist, against 40 s for all runs together.
+
+In run R25 the 1.6 RTL reaches 99.78% of lines (912 of 914) and 99.73% of
+branches (363 of 364), and the mutant check catches 29 of 30 mutants over all
+modules (96.7%) and 18 of 20 in control logic (90%). The lines and the branch
+not reached are the count of words dropped at a full DQ FIFO
+(rtl/dcc_lane_dq.sv:135 and 136 of the 1.6 sources, the branch after
+``fifo_write && !fifo_full``). The DQ FIFOs have 16 entries, and no test
+fills one.
 
 Release 1.1: decode errors
 --------------------------
