@@ -76,19 +76,19 @@ dcc_eco3,bench_idle_end_ns,10925
 dcc_eco3,bench_idle_start_ns,925
 dcc_eco3,bench_workload_end_ns,10725
 dcc_eco3,bench_workload_start_ns,725
-dcc_eco3,cell_area_um2,7991.97
+dcc_eco3,cell_area_um2,7991.56
 dcc_eco3,core_area_um2,34670.8
 dcc_eco3,die_area_um2,36633.4
 dcc_eco3,excepted_endpoints,9574
 dcc_eco3,exceptions,35
-dcc_eco3,hold_slack_ns,0.005876
+dcc_eco3,hold_slack_ns,0.003928
 dcc_eco3,max_delays_ns,2.1389
 dcc_eco3,period_ns,0.8889
-dcc_eco3,power_mw,69.1415
-dcc_eco3,setup_slack_ns,0.043406
+dcc_eco3,power_mw,69.1232
+dcc_eco3,setup_slack_ns,0.047463
 dcc_eco3,synth_cells,35214
 dcc_eco3,timed_endpoints,57356
-dcc_eco3,wire_length_um,421319
+dcc_eco3,wire_length_um,420310
 dcc_lp,bench_bursts_per_kcycle,355
 dcc_lp,bench_idle_end_ns,10925
 dcc_lp,bench_idle_start_ns,925
