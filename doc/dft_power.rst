@@ -73,6 +73,11 @@ The project runs no test pattern generation, so these faults are found from the 
 counted. ``make eco2-scan-sim`` runs the shift simulation on the 1.5 netlist with the chain list
 of 1.4.
 
+Release 1.6 is synthesized and stitched anew, so the records lost flag is a register of the
+netlist and sits on a core chain like any other, and the limits above apply to 1.5 alone. Its 16
+chains hold 12,896 flops, and its 80 spare clusters hold 160 spare flip-flops, again off every
+chain. ``make eco3-scan-sim`` runs the shift simulation on the 1.6 netlist (run R26).
+
 Shift simulation
 ----------------
 

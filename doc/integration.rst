@@ -15,6 +15,43 @@ estimate. Release 1.1 changed the block by a functional ECO on the routed 1.0
 database (see Release 1.1 below), which keeps every pin, lane path and clock
 tree, so the 1.0 figures of those stand for 1.1 too.
 
+Release 1.6
+-----------
+
+Release 1.6 is the 1.5 RTL with ECO 3, laid out anew with the flow and spare
+cells of 1.4 (ECO notes, section ECO 3). Software sees three changes:
+
+* ALIGN_SLIPS no longer counts at short power-downs while both lane clocks
+  run. dq_enable now falls only once the core gate has held off an edge, and
+  the restart flush follows every fall (plan, Power and clock gating).
+* every PDE restarts the spacing checks, so a power-down of any length,
+  256 CK and its multiples included, gives no false TRCD, TRP, TRAS or TCCD
+  record (interface note, Spacing checks).
+* the DQ FIFOs hold 16 words, so the block takes one burst every two core
+  cycles with the DQ lanes up to 3 lane cycles apart. The PHY must deliver
+  the DQ words of one bus cycle within that spacing (see PHY below).
+
+Every register, bit and other behaviour is that of 1.5. Nothing changes at
+the pins: the die, the ports, every pin's shape, layer and place and the pin
+order are those of 1.1, which sign-off's frozen check compares with the 1.0
+layout whose pins 1.1 kept. Cells, clock trees, spares and wires are new.
+
+What changes for the integrator:
+
+* take the 1.6 views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF,
+  and the SDC of both modes) from ``make handoff`` into
+  ``build/handoff_1.6``. The 1.5 views are written by ``make handoff-1.5``
+  into ``build/handoff`` from the ECO 2 build, which the release run no
+  longer makes.
+* read the 1.6 lane data sheet (doc/lane_datasheet_1_6.rst, run R26). The
+  lanes were rebuilt, so the windows moved by up to 39.9 ps against 1.4, all
+  inside the 80 ps / 500 ps window at both corners
+  (runs/lane_datasheet_1_6_vs_1_4.rst). The sheet and the Liberty views are
+  timed on sign-off's extraction.
+* keep the spare map of 1.6 (doc/spare_map_1_6.rst) with the views. Its 80
+  clusters replace those of 1.4 and 1.5.
+* the workload draws 69.123 mW at TT (1.5: 68.459 mW), run R26.
+
 Release 1.5
 -----------
 
@@ -36,7 +73,8 @@ flip-flop that holds the flag, which the functional SDC of the views carries.
 What changes for the integrator:
 
 * take the 1.5 views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF,
-  and the SDC of both modes) from ``make handoff`` into ``build/handoff``.
+  and the SDC of both modes) from ``make handoff-1.5`` into
+  ``build/handoff``.
   The 1.4 views moved to ``make handoff-1.4`` (``build/handoff_1.4``). The
   LEF equals 1.1's in size and in every pin;
 * software that reads STATUS must treat bit 3 as the new flag. It read 0 in

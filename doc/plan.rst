@@ -974,13 +974,20 @@ from a report, a review or a failing test. Changes since the freeze:
 The flags and registers of these checks drive nothing, so synthesis removes
 them and the netlist is unchanged.
 
+Later changes come as patches applied to a copy of the frozen sources (ECO
+notes): the APB decode error (1.1), the records lost flag (1.5), and in 1.6
+dq_enable taken from the core gate's state, the spacing checks restarted at
+every PDE and the 16-entry DQ FIFOs (see Power and clock gating, and Sizing).
+
 The outline is frozen with the RTL, at the boxes that 54% starting
 utilization gave on the frozen netlist (die_box and core_box in the flow
 settings). One row of the core is 54 um2, 0.16 points of utilization. The
 floorplan check fails when a netlist moves the utilization more than 0.25
 points from 54%, which is half a row for the rounding of the outline and one
 row of cells for changes since the freeze. A netlist beyond that needs a new
-outline, decided here with its reason.
+outline, decided here with its reason. The builds from 1.3 on replace 1.1 in
+the same socket and keep its outline: the low-power netlists start at 51.74%,
+and 1.6 at 53.67%, below the band.
 
 =========== =================== ===========
 Item        Width x height (um) Aspect

@@ -1,6 +1,60 @@
 PORTICO-DCC releases
 ====================
 
+Release 1.6
+-----------
+
+Release 1.6 is the 1.5 RTL with ECO 3 (ECO notes, section ECO 3): dq_enable
+is the core gate's state at the last edge, a PDE restarts every spacing
+check, and the DQ lane FIFOs hold 16 words. Nothing changes at the pins. The
+FIFOs grow, so the patched sources are synthesized with the 1.3 settings and
+laid out anew with the 1.4 flow, new spare cells and the settings of
+flow/eco3.tcl, on 1.1's die, ports and pins. Its source is commit ee794e6.
+
+Run R25 signed off the first layout (SIGNOFF PASS), but its own checks found
+dq1's clock spread at 100.4 ps against 80 ps: one gate of six FIFO bits got a
+tree and its registers arrived 40 ps after the rest. The lane gates now drive
+their registers directly up to a 40 um span, and run R26 signed off that
+layout and passed every own check but the listed utilization item
+(runs/r25_r26_layout_1_6.rst).
+
+Run R27 built it with ``make signoff`` from a clean checkout of that commit,
+with ``build/`` a link to an empty folder under /var/cache and an empty
+HOME, in 2,662 s on 15 cores (runs/r27_release_1_6.rst). It rebuilt 1.0,
+1.2, 1.3 and 1.4 byte-identical to their released files, built 1.6
+byte-identical to R26, signed off 1.6 under the release bars, and ran its
+capacity runs, own checks and views. The layouts of 1.1 and 1.5 are ECO
+edits of routed databases that 1.6 does not build on, so they are no longer
+rebuilt; make signoff at ae1c925 rebuilt both byte-identical (run R24).
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS dcc_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+   dcc_eco3 frozen: ports, pins, pin_order, outline: 0 changes against the
+                    1.0 final DEF, whose pins 1.1 kept
+   dcc_eco3 goals:  bench_bursts_per_kcycle 355, die_area_um2 36633,
+                    power_mw 69.123 (at most 72.6)
+   dcc_eco3 faults: the sources without the RTL of ECO 3 fail the bench
+                    (test=powerdown); a moved pin fails frozen:pins
+   dcc_eco3 record: 20 of 20 figures equal to R26's
+
+Targets
+~~~~~~~
+
+The README gives the whole table. The figures of runs R26 and R27 (the same
+database): setup +47.5 ps (func, SS), hold +3.9 ps (shift, FF) and +10.3 ps
+(func, FF), power 69.123 mW, idle 2.4%, IR drop 2.38%, SLVT 2.9%, core_clk
+300.1 to 332.7 ps with 32.6 ps of skew, lane spread 51.9, 43.7 and 60.5 ps
+(dq0, ca, dq1), no lane pin outside the window, mutants 29 of 30 and 18 of
+20, lines 99.8% and branches 99.7%. The block takes one burst every two core
+cycles: 4,000 bursts in 7,998 core cycles with core_clk at 800 MHz, and the
+capacity test passes at 16 seeds with the DQ lanes up to 3 lane cycles
+apart. The starting utilization is 53.67%, 0.08 points below the band, on
+the outline that the drop-in keeps. @CI_SENTENCE@
+
 Release 1.5
 -----------
 

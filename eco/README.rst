@@ -320,7 +320,13 @@ The layout
 ----------
 
 ``make eco3-synth`` synthesizes the copy with the 1.3 script and constraints,
-and ``make eco3-layout`` lays it out in ``build/eco3/pnr`` with the 1.4
-settings (``flow/spare.tcl``), the pins of ``flow/pins.txt`` and new spare
-cells. The configuration ``signoff/dcc_eco3.toml`` keeps the die, ports, pins
-and pin order of 1.1.
+and ``make eco3-layout`` lays it out in ``build/eco3/pnr`` with the settings
+of ``flow/eco3.tcl``, the pins of ``flow/pins.txt`` and new spare cells. The
+settings are those of 1.4 (``flow/spare.tcl``), but the lane clock gates
+drive their registers directly up to a 40 um span, which keeps each lane's
+spread within its budget (runs R25 and R26). The configuration
+``signoff/dcc_eco3.toml`` keeps the die, ports, pins and pin order of 1.1.
+
+The layout stages of ECO 1 and ECO 2 edit routed databases that 1.6 does not
+build on. They stay in this folder with their make rules, outside
+``make signoff`` and CI, and run at commit ae1c925 (run R24).

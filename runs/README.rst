@@ -251,6 +251,38 @@ macros.
      - n/a (incremental route, 1.5)
      - 0 (router), 0 (deck)
      - 7,275
+   * - R25
+     - d64c9b3 (with the spare stage fix of 0cbf24d)
+     - release 1.6, first layout of the ECO 3 netlist (16-entry DQ FIFOs),
+       sign-off with --record: SIGNOFF PASS, 30 checks; own checks failed
+       the dq1 lane spread (100.4 ps at SS)
+     - +43.4
+     - 0
+     - +5.9 (shift, FF)
+     - 260 tracks at global route
+     - 0 (router), 0 (deck)
+     - 7,992
+   * - R26
+     - d047db8
+     - release 1.6 with lane gates direct up to 40 um: SIGNOFF PASS, 30
+       checks; own checks pass but the listed utilization (53.67%)
+     - +47.5
+     - 0
+     - +3.9 (shift, FF)
+     - 260 tracks at global route
+     - 0 (router), 0 (deck)
+     - 7,992
+   * - R27
+     - ee794e6
+     - make signoff, clean checkout, release bars, dcc_eco3 (release 1.6);
+       1.0, 1.2, 1.3 and 1.4 byte-identical to R18 and R22, 1.6 to R26;
+       capacity runs, own checks and 1.6 views passed
+     - +47.5
+     - 0
+     - +3.9 (shift, FF)
+     - 260 tracks at global route
+     - 0 (router), 0 (deck)
+     - 7,992
 
 Records:
 
@@ -303,4 +335,10 @@ Records:
 - ``r24_release_1_5.rst``: release 1.5, dcc_spare and dcc_eco2 from a clean
   checkout, with 1.0 to 1.4 rebuilt byte-identical
 - ``lane_datasheet_1_5_vs_1_4.rst``: the lane data sheet of 1.5 against
+  1.4's, pin by pin (generated)
+- ``r25_r26_layout_1_6.rst``: the layout of 1.6, its first sign-off, the
+  dq1 spread miss and the lane gate fix
+- ``r27_release_1_6.rst``: release 1.6, dcc_eco3 from a clean checkout, with
+  1.0, 1.2, 1.3 and 1.4 rebuilt byte-identical
+- ``lane_datasheet_1_6_vs_1_4.rst``: the lane data sheet of 1.6 against
   1.4's, pin by pin (generated)
