@@ -95,7 +95,10 @@ the full bus rate. The block accepts one burst every two core cycles (500 per
 1,000), 1.41 times the full rate, because each DQ lane pops one word a core
 cycle and its 16-entry FIFO holds the leading lane's words while the two DQ
 lanes are up to 3 lane cycles apart (see Sizing). The capacity is measured
-with the lanes at one lane cycle per core cycle, core_clk at 800 MHz. The
+with the lanes at one lane cycle per core cycle, core_clk at 800 MHz: the
+workload then retires 4,000 bursts in 7,998 core cycles, every one checked,
+and the capacity test passes at 16 phase settings with the DQ lanes up to 3
+lane cycles apart (``make eco3-capacity``, run R27). The
 workload run must report at least 355 (the specification's throughput
 figure). At the nominal clocks words arrive one a lane cycle, slower than the
 core pops them, so the lanes set the pace and the pipeline has no stall.
