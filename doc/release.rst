@@ -53,7 +53,9 @@ database): setup +47.5 ps (func, SS), hold +3.9 ps (shift, FF) and +10.3 ps
 cycles: 4,000 bursts in 7,998 core cycles with core_clk at 800 MHz, and the
 capacity test passes at 16 seeds with the DQ lanes up to 3 lane cycles
 apart. The starting utilization is 53.67%, 0.08 points below the band, on
-the outline that the drop-in keeps. @CI_SENTENCE@
+the outline that the drop-in keeps. The gate enables keep +123.8 ps of setup and +103.0 ps of hold at SS (make
+eco3-gate-slack on R26's database). CI of commit 3a32875 ran alone on a
+fresh clone with an empty HOME: 31 passed, 0 failed, in 852 s.
 
 Release 1.5
 -----------

@@ -106,4 +106,7 @@ What went unchecked
   in the DQ1 fence, where the FIFO doubled. The detailed router left 0
   violations and the deck passes, but the layout was not spread to remove
   the overflow first.
-- The clock gate enables were not timed in these runs.
+- The clock gate enables were timed after the release run on R26's
+  database with its sign-off parasitics (``make eco3-gate-slack``): setup
+  +123.8 ps and hold +103.0 ps at SS, +269.0 and +48.1 ps at FF, no negative
+  slack at any of the 1,500 gates.

@@ -104,4 +104,8 @@ What failed or went unchecked
 - The starting utilization, 53.67% against the band's 53.75 to 54.25%, is
   the listed miss.
 - Peak memory was not measured.
-- The clock gate enables were not timed in this run.
+- The clock gate enables were not timed in this run. On R26's database,
+  which this run rebuilt byte-identical, they keep +123.8 ps of setup and
+  +103.0 ps of hold at SS (``make eco3-gate-slack``, after the run).
+- CI of commit 3a32875 ran alone on a fresh clone with an empty HOME after
+  the run: 31 passed, 0 failed, in 852 s.

@@ -31,6 +31,7 @@ starting utilization is missed, by less than in 1.3 to 1.5.
 | Idle standard-cell power against full load | 15% | 2.4% (0.473 mW idle against 19.739 mW) | R26, R27 |
 | Core clock, setup at SS with 5% OCV | 888.9 ps, 25 ps uncertainty | +47.5 ps (func, SS); no negative slack in either mode at SS, TT or FF | R26, R27 |
 | Hold at SS and FF, both modes, gating checks included | 8 ps uncertainty | +3.9 ps worst (shift, FF, scan_in[14] to u_apb.response_q[29]); +10.3 ps in func at FF | R26, R27 |
+| Clock gate enables, at the gate's own clock (func) | no negative slack | setup +123.8 ps, hold +103.0 ps at SS; +269.0 and +48.1 ps at FF, on sign-off's parasitics (`make eco3-gate-slack` on R26's database, which R27 rebuilt byte-identical) | R26 |
 | core_clk insertion / skew, SRAM pins and gated registers included (SS) | 350 / 80 ps | 300.1 to 332.7 / 32.6 ps | R26, R27 |
 | Lane insertion, pin to flop (SS) | 350 ps | dq0 199.2 to 251.1, ca 144.8 to 188.6, dq1 200.0 to 260.5 ps | R26, R27 |
 | Lane spread across its flops (SS) | 80 ps | dq0 51.9, ca 43.7, dq1 60.5 ps | R26, R27 |
@@ -94,6 +95,9 @@ byte-identical and signed off 1.5 (run R24); their sums are in the R18 and R24 r
   sheets on the reports' own extraction, which leaves out the via resistance. On 1.2 the views ask up to
   4.6 ps more FF hold than the data sheet, so the view check's bound is 5.0 ps (it was 4.0). 1.4 to 1.6
   time their views and data sheets on the extraction of sign-off; the older releases keep theirs.
+- Global route of 1.6 ends with 260 tracks of overflow on 258 gcell edges (1.4: 39), the tightest area in
+  the DQ1 fence, where the FIFO doubled. The detailed router leaves 0 violations and the deck passes, but the
+  placement was not spread to remove the overflow first (run R26).
 - The lane windows of 1.6 moved by up to 39.9 ps against 1.4 (runs/lane_datasheet_1_6_vs_1_4.rst), all
   inside the window, and the moves were not split into data, clock and library parts.
 - The grade's lane windows moved against 1.1 (up to 28 ps at a pin), and the cause of the widened windows
@@ -121,7 +125,7 @@ a link to a cache folder, and every stage reruns when the content of its inputs 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, 31 steps in two lanes (`scripts/ci.sh`) within about 30 minutes (@CI@), ending with `N passed, N failed` |
+| `make ci` | the test command of CI, 31 steps in two lanes (`scripts/ci.sh`) within about 30 minutes (852 s alone on a fresh clone of 3a32875 with an empty HOME: 31 passed, 0 failed), ending with `N passed, N failed` |
 | `make bench`, `make bench-random` | every testbench run on the RTL, and again from random starts |
 | `make layout`, `make grade-layout`, `make lp-layout`, `make spare-layout`, `make eco3-layout` | layout of 1.0, 1.2, 1.3, 1.4 and 1.6 with their synthesis, into `build/pnr/`, `build/g1250/`, `build/lp/`, `build/spare/` and `build/eco3/` |
 | `make own-checks` (`-1250`, `-lp`, `-spare`, `-eco3`) | the project's own checks on the 1.0, 1.2, 1.3, 1.4 and 1.6 databases |
