@@ -42,7 +42,7 @@ starting utilization is missed, by less than in 1.3 to 1.5.
 | Signal routing layers | M1 to M7 | M1 to M7, 0 router violations, DRC and LVS pass | R26, R27 |
 | Scan | 16 chains, gates opened by `scan_en` | 16 chains, 12,896 flops, shift simulation passes; `scan_en` reaches all 1,500 gates | R26, R27 |
 | Spare cells | every register within 18 um of a whole cluster | 80 clusters, none used; 12,996 registers, worst 16.956 um | R26, R27 |
-| Equivalence | synthesis and layout against the patched RTL | placed netlist EQUIVALENT to the patched RTL; sign-off's equiv 6 of 6 and rtl 7 of 7 | R26, R27 |
+| Equivalence | synthesis and layout against the patched RTL | placed netlist EQUIVALENT to the patched RTL (`make eco3-equivalence`, CI of 3a32875); sign-off's equiv 6 of 6 and rtl 7 of 7 | R26, R27 |
 | Testbench quality | 90% lines and branches; mutants 85% / 70% | 99.8% (912 of 914) / 99.7% (363 of 364); 29 of 30 and 18 of 20 | R26, R27 |
 | Drop-in against 1.1 | same die, ports, pins, pin order | frozen: 0 changes against the 1.0 final DEF, whose pins 1.1 kept; LEF SIZE and 415 pins equal to 1.0's | R26, R27 |
 | Hand-off SPEF against sign-off's | 2% of total capacitance | +0.00% (63.947 pF) | R27 |
