@@ -105,7 +105,12 @@ What went unchecked
   the tightest area 105% of what detailed routing can fill at (27.4, 25.1) um,
   in the DQ1 fence, where the FIFO doubled. The detailed router left 0
   violations and the deck passes, but the layout was not spread to remove
-  the overflow first.
+  the overflow first. A trial after the release run, with the lane fences
+  at 50% density in place of 55% (not kept), stopped in the spare stage:
+  global placement left ``u_shadow.read_pair2_q[67]`` at (99.4, 106.6) um,
+  inside ``u_sram_high_1``, whose keep-out abuts that of ``u_sram_low_2``.
+  The stage moves a register out of one keep-out only, so the point stayed
+  inside the other and no cluster fitted.
 - The clock gate enables were timed after the release run on R26's
   database with its sign-off parasitics (``make eco3-gate-slack``): setup
   +123.8 ps and hold +103.0 ps at SS, +269.0 and +48.1 ps at FF, no negative

@@ -97,7 +97,10 @@ byte-identical and signed off 1.5 (run R24); their sums are in the R18 and R24 r
   time their views and data sheets on the extraction of sign-off; the older releases keep theirs.
 - Global route of 1.6 ends with 260 tracks of overflow on 258 gcell edges (1.4: 39), the tightest area in
   the DQ1 fence, where the FIFO doubled. The detailed router leaves 0 violations and the deck passes, but the
-  placement was not spread to remove the overflow first (run R26).
+  placement was not spread to remove the overflow first (run R26). A trial with the lane fences at 50%
+  density in place of 55%, not kept, stopped in the spare stage: global placement left
+  u_shadow.read_pair2_q[67] inside SRAM u_sram_high_1, whose keep-out abuts that of u_sram_low_2, and the
+  stage moves a register out of one keep-out only, so no cluster could be placed for it.
 - The lane windows of 1.6 moved by up to 39.9 ps against 1.4 (runs/lane_datasheet_1_6_vs_1_4.rst), all
   inside the window, and the moves were not split into data, clock and library parts.
 - The grade's lane windows moved against 1.1 (up to 28 ps at a pin), and the cause of the widened windows
